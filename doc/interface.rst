@@ -1,0 +1,283 @@
+.. ============================================================================
+.. interface.rst : DRU ports, packets, registers and interface timing
+.. ============================================================================
+
+=============================
+DRU Interface Specification
+=============================
+
+1. Overview
+===========
+
+The DRU has one clock, one reset, four input stripes from the stereo matcher,
+four output stripes to the depth formatter and the scan ports. Everything seen
+at these ports is defined here, fully enough to verify the unit from its pins.
+KERNEL_WIDTH is written K, and H is (K-1)/2. The planned value is K = 5.
+
+2. Unit Ports
+=============
+
+The unit has the ports below. Stripe s runs from 0 to 3. Buses are placed LSB
+first, and the stripe groups are placed in stripe order.
+
+=====================  ====  =====  ======  =====================================
+Port                   Dir   Width  Edge    Description
+=====================  ====  =====  ======  =====================================
+clk                    in    1      west    clock, 118 MHz
+rst_n                  in    1      west    asynchronous reset, active low
+test_mode              in    1      west    scan test mode, 0 in operation
+scan_en                in    1      west    scan shift enable, 0 in operation
+scan_in                in    20     west    scan chain inputs
+scan_out               out   20     west    scan chain outputs
+in{s}_valid            in    1      south   stripe word valid
+in{s}_disparity        in    9      south   disparity in quarter pixels
+in{s}_confidence       in    4      south   matcher confidence
+in{s}_guide            in    8      south   guide intensity
+in{s}_line_start       in    1      south   first word of a line or a packet
+in{s}_frame_start      in    1      south   first word of a frame
+in{s}_packet           in    1      south   the word is a packet word
+out{s}_valid           out   1      south   result word valid
+out{s}_data            out   15     south   result word or status packet word
+out{s}_packet          out   1      south   the word is a status packet word
+=====================  ====  =====  ======  =====================================
+
+All inputs are sampled at the rising edge of clk. All outputs change after the
+rising edge of clk and come straight from registers. The input fields of a
+stripe are read only in a cycle in which in{s}_valid is high.
+
+Scan chains 0 to 3 belong to the top level, and chains 4+4k to 7+4k to lane k.
+The scan ports have no function while test_mode and scan_en are low.
+
+3. Stripes
+==========
+
+3.1 Geometry
+------------
+
+The image is 1920 columns wide. Stripe s carries its own columns, image
+columns 480s to 480s+479, and overlap columns on either side where a
+neighbouring stripe exists. The left overlap is L = 15+H columns and the right
+overlap is R = H columns. The stripe widths that follow are listed below.
+
+======  =========  =========  ===============  ===================  =====  =====
+Stripe  Left ovl.  Right ovl  First own col F  Width W              W, K=5 W, K=7
+======  =========  =========  ===============  ===================  =====  =====
+0       0          H          0                480+H                482    483
+1       15+H       H          15+H             495+2H               499    501
+2       15+H       H          15+H             495+2H               499    501
+3       15+H       0          15+H             495+H                497    498
+======  =========  =========  ===============  ===================  =====  =====
+
+A stripe column c counts from 0 at the stripe's first word of a line. Own
+column j of stripe s is stripe column F+j and image column 480s+j.
+
+3.2 Pixel words
+---------------
+
+A pixel word has in{s}_valid high and in{s}_packet low. Its disparity is in
+quarter pixels (0 to 511), its confidence is 0 to 15 and its guide intensity
+0 to 255. A line of stripe s is exactly W pixel words, the first with
+in{s}_line_start high. The first line of a frame also has in{s}_frame_start
+high on its first word. in{s}_frame_start is high only together with
+in{s}_line_start. Rows count from 0 at the frame start.
+
+The matcher keeps to these rules:
+
+* A stripe carries at most one word every two cycles.
+* For every own column j of a line, the pixel words of own column j on the
+  four stripes arrive within one cycle of each other. Stripes 1 to 3 therefore
+  start each line L pixels (2L cycles) ahead of stripe 0.
+* Within one frame the four frame starts arrive within 2L+1 cycles of each
+  other, and two frames are more than 64 cycles apart.
+* Packet words are sent on stripe 0 only, and only between lines: never
+  between the line start of a line of stripe 0 and that line's last pixel.
+
+A line of 499 columns takes 998 cycles at one pixel every two cycles, against
+the 1,092 cycles that 1080 lines at 100 frames/s allow.
+
+3.3 Packet words
+----------------
+
+A packet word has in{s}_valid and in{s}_packet high. Its payload p[20:0] is
+{in{s}_guide, in{s}_confidence, in{s}_disparity}. The first word of a packet
+(the header) has in{s}_line_start high, and its opcode is p[20:17]. Packet
+words on stripes 1 to 3 are ignored. The configuration packets are listed
+below.
+
+======  ============  =====  ==============================================
+Opcode  Name          Words  Content
+======  ============  =====  ==============================================
+1       WRITE         2      header p[3:0] register address, data word
+                             p[11:0] value, right-aligned to the register
+2       READBACK      1      requests a configuration status packet
+3       BIST_START    1      starts the memory BIST
+other   ignored       1      no effect
+======  ============  =====  ==============================================
+
+The data word of a WRITE is the next packet word of stripe 0 after the header,
+and has in0_line_start low. A WRITE whose header is followed by another header
+or by a pixel word is discarded. A data word without a header is ignored. A
+WRITE to an address that names no register has no effect.
+
+4. Configuration Registers
+==========================
+
+The registers below are written by WRITE packets and are set to their
+defaults by a reset.
+
+=======  ================  =====  =======  =====================================
+Address  Register          Bits   Default  Use
+=======  ================  =====  =======  =====================================
+0        MIN_WEIGHT        9      16       least total weight of a valid window
+1        BAND_THRESHOLD    8      128      guide level that starts band 1
+2        BAND_REF0         8      64       reference intensity of band 0
+3        BAND_REF1         8      192      reference intensity of band 1
+4        CLASS_THRESHOLDS  12     0xC84    t3[11:8], t2[7:4], t1[3:0]
+=======  ================  =====  =======  =====================================
+
+A write changes the written register at once, and a READBACK reports the
+written values. Refinement uses a snapshot of all registers taken at each frame
+boundary (section 6.1), so one frame is refined with one configuration in all
+four lanes. A write that completes after a frame boundary takes effect at the
+next one.
+
+5. Result Words
+===============
+
+Output stripe s carries the results of stripe s's own columns, one word per
+pixel, in column order, row after row. out{s}_data of a result word has the
+fields below, and out{s}_packet is low.
+
+=====  ===============================================================
+Bits   Field
+=====  ===============================================================
+8:0    refined disparity, quarter pixels (0 when the kind is invalid)
+10:9   kind: 0 kept, 1 bin center, 2 filled, 3 invalid
+12:11  confidence class of the center pixel
+13     line start: own column 0
+14     frame start: own column 0 of row 0
+=====  ===============================================================
+
+6. Timing and Ordering
+======================
+
+6.1 Frame boundaries and admission
+----------------------------------
+
+A frame boundary is a frame-start pixel word, on any stripe, that follows no
+other frame-start pixel word on any stripe within the 64 cycles before it. In
+the 64 cycles after rst_n rises no frame boundary is recognized. A frame start
+that is not a boundary belongs to the frame of the boundary before it.
+
+At each boundary the configuration snapshot is taken and the frame is admitted
+or dropped as a whole. It is admitted when no BIST is pending or running,
+otherwise every stripe's words of that frame are dropped. A stripe's words are
+passed to its lane from that stripe's own frame start of an admitted frame.
+After a reset the unit drops all pixel words until it admits a frame at a
+boundary.
+
+6.2 Latency
+-----------
+
+The window of own column j is completed by the pixel word of stripe column
+min(F+j+H, W-1) of the same line. Take cycle 0 as the cycle in which that word
+is on the input pins. The result word is on the output pins in cycle 13.
+
+The last pixel of a line of stripe 3 completes H+1 windows. Their result words
+leave in cycles 13 to 13+H on consecutive cycles, so an output stripe can carry
+words in consecutive cycles there.
+
+The four output stripes are aligned on their line starts: the line-start word
+of a line leaves on all four output stripes in the same cycle, which is that of
+the latest of them. A line-start word can therefore leave in cycle 14. Other
+words leave as they come. The latency of every result word, counted from the
+cycle in which its completing pixel is on the pins, is at most the larger of
+14 and 13+H cycles, which is 15 at K = 5 and 16 at K = 7.
+
+6.3 Status packets
+------------------
+
+Status packets leave on output stripe 0 with out0_packet high, in cycles in
+which out0 carries no result word. A result word always goes first, so the
+words of a status packet need not be consecutive. One packet is sent at a time,
+and its words leave in order. The first word is the header, whose bits 14:12
+give the type. The status packets are listed below.
+
+====  ===============  =====  ===================================================
+Type  Name             Words  Content
+====  ===============  =====  ===================================================
+1     FRAME            5      header [11:0] frame number; invalid count [14:0],
+                              [20:15]; filled count [14:0], [20:15]
+2     BIST             3      header [1] any fail, [0] pixels dropped; fail bits
+                              of macros 14 to 0; fail bits of macros 19 to 15
+3     CONFIG           5      header [8:0] MIN_WEIGHT; BAND_THRESHOLD;
+                              BAND_REF0; BAND_REF1; CLASS_THRESHOLDS
+====  ===============  =====  ===================================================
+
+Unused high bits of every word are 0. The counts in the words after a header
+are right-aligned, and a high part such as [20:15] sits in bits 5:0.
+
+A FRAME packet reports one frame that has left the unit. It is queued when the
+line-start words of the next frame's first line leave, so the counts of frame n
+follow the first words of frame n+1. The frame number counts the frames that
+have left since reset from 0, in 12 bits. The invalid count is the number of
+result words of kind 3 and the filled count that of kind 2, over all four
+output stripes, saturating at 2^21-1. A frame cut by a BIST is not reported.
+
+A BIST packet is queued when the test ends. Macro number 5k+m is memory m of
+lane k, with m = 0 to 3 for hist0 to hist3 and m = 4 for the row store. A fail
+bit is 1 when the macro read back a wrong value. The pixels-dropped bit is 1
+when a pixel word was dropped between the BIST_START and the end of the test.
+
+A CONFIG packet is queued by a READBACK and reports the registers as written.
+
+When several packets are queued, BIST goes first, then FRAME, then CONFIG.
+A second request of a type that is still queued is merged with it.
+
+6.4 BIST
+--------
+
+A BIST_START is accepted when no test is running. From the cycle after its
+header, every pixel word on every stripe is dropped until a frame is admitted
+at a boundary after the test. The frame in progress is therefore cut, and its
+remaining result words do not leave. The test runs March C- on all 20 macros
+in parallel and sends a BIST packet. The BIST packet's header leaves within
+6,000 cycles of the BIST_START header. A BIST_START during a test is ignored.
+
+6.5 Reset
+---------
+
+rst_n is asserted asynchronously. While it is low and until the unit has been
+released, the outputs are low: out{s}_valid, out{s}_packet and out{s}_data are
+0. Words sampled by the first two rising edges of clk after rst_n rises are
+ignored. Every later word is accepted. A reset returns the configuration
+registers to their defaults, clears every queued status packet, stops a running
+BIST without a BIST packet, resets the frame number and drops pixel words until
+a frame is admitted (section 6.1). Result words in flight at the reset are lost.
+
+While test_mode is high, rst_n drives the internal resets directly.
+
+7. Outcomes of Meeting Requests
+===============================
+
+The outcome wherever two requests meet on one resource is given below.
+
+=========================================  =========================================
+Requests that meet                         Outcome
+=========================================  =========================================
+WRITE during a frame                       the register changes at once, the lanes
+                                           take it at the next frame boundary
+WRITE and READBACK                         READBACK reports the values written
+                                           before its header
+BIST_START during a frame                  the frame is cut, the test runs, the
+                                           next admitted frame is refined
+BIST_START during a test                   ignored
+WRITE or READBACK during a test            accepted as outside a test
+status word and result word on out0        the result word leaves, the status word
+                                           waits for the next free cycle
+two status packets queued                  BIST, then FRAME, then CONFIG
+reset during traffic                       words in flight lost, outputs low,
+                                           traffic resumes at an admitted frame
+word in the first two cycles after reset   ignored
+packet word on stripes 1 to 3              ignored
+=========================================  =========================================

@@ -1,0 +1,443 @@
+.. ============================================================================
+.. specification.rst : DRU design specification
+.. ============================================================================
+
+==============================================
+Disparity Refinement Unit (DRU) Specification
+==============================================
+
+1. Design
+=========
+
+The disparity refinement unit (DRU) refines the depth stream of a 1920x1080
+stereo depth camera at 100 frames/s. It sits between the stereo matcher and the
+depth formatter, which both abut its south edge. The matcher sends four
+overlapping column stripes in parallel, and each stripe is refined by one of
+four identical lane partitions. The top level decodes configuration packets,
+realigns the lanes, counts invalid and filled pixels, returns status packets
+and holds the memory BIST controller.
+
+The unit is built in IHP SG13G2 with the kit's standard cells and 20
+single-port SRAMs of 512 words by 64 bits (RM_IHPSG13_1P_512x64_c2_bm_bist,
+784.48 um by 191.34 um). It has one clock at 118 MHz. Each lane accepts one
+pixel every two cycles, which gives 236 Mpixel/s over four lanes against the
+207.4 Mpixel/s that 1920x1080 at 100 frames/s needs.
+
+The design has two sign-off levels, listed below.
+
+=========  =======  ===================  =================  ==========
+Level      Module   Instances            Planned cells      Memories
+=========  =======  ===================  =================  ==========
+partition  dru_lane u_lane0 to u_lane3   17,000             5
+top        dru      one                  12,000 (own)       none
+=========  =======  ===================  =================  ==========
+
+The kernel width (parameter KERNEL_WIDTH, written K, odd, 3 to 7) sets the
+number of column histograms held in flops and the depth of the kernel adder
+tree. H is (K-1)/2. The ports, packets and registers are given in the DRU
+Interface Specification, which this document does not repeat.
+
+2. Function
+===========
+
+2.1 Refinement of one pixel
+---------------------------
+
+Each lane refines its stripe independently. For a pixel at row r and stripe
+column c with disparity d, confidence q and guide intensity g, and with the
+configuration of its frame (MIN_WEIGHT MW, BAND_THRESHOLD BT, BAND_REF0 and
+BAND_REF1 as ref0 and ref1, thresholds t1, t2 and t3), the lane computes the
+following.
+
+* Binning: bin = d[8:4] (32 bins of 16 quarter pixels), band = 1 when g >= BT
+  else 0, and class = [q >= t1] + [q >= t2] + [q >= t3], from 0 to 3.
+* Column histogram: for each bin b and band n, Hc(r,c)[b][n] is the sum of
+  class over the pixels of column c in rows max(0, r-4) to r of the frame
+  whose bin is b and band is n. It is at most 15.
+* Kernel histogram: Kh(r,c)[b][n] is the sum of Hc(r,c')[b][n] over the
+  columns c' from max(0, c-H) to min(W-1, c+H). Columns outside the stripe are
+  left out.
+* Band weights: with g the center pixel's intensity,
+  w_n = max(0, 4 - (abs(g - ref_n) >> 5)) for n = 0 and 1.
+* Bin weights: C[b] = w_0 * Kh[b][0] + w_1 * Kh[b][1], and the total T is the
+  sum of C[b] over the 32 bins.
+* Selection: when T = 0 or T < MW the pixel is invalid. Otherwise the selected
+  bin s is the smallest b for which 2 * (C[0] + ... + C[b]) > T.
+* Refined value: when d[8:4] = s the disparity is kept (kind 0). Otherwise the
+  result is the bin center 16s + 8 (kind 1). An invalid pixel has kind 3 and
+  disparity 0.
+
+The result word carries the center pixel's class in every kind.
+
+2.2 Hole fill
+-------------
+
+A pixel whose refined kind is 0 or 1 is valid. An invalid pixel is filled from
+the nearest valid pixel to its left in the same row or above it in the same
+column, within 15 pixels. The left distance is c - c' to the nearest valid
+pixel at c' < c of the same row of the stripe, and the distance above is r - r'
+to the nearest valid pixel at row r' < r of the same column in the same frame.
+A distance over 15 does not count. When both exist and the left distance is not
+greater, the left pixel is used. A filled pixel has kind 2 and the refined
+disparity of its source. An invalid pixel with no source in range keeps kind 3.
+Filled pixels are never sources.
+
+Every stripe column is refined, overlap columns included, so the left overlap
+of 15+H columns gives the first own column its full 15 columns of context,
+each with a full kernel. Only own columns leave the lane.
+
+2.3 Frames and configuration
+----------------------------
+
+A frame is refined with the configuration snapshot taken at its frame
+boundary (DRU Interface Specification, section 6.1). Row 0 of a frame takes no
+histogram, departing-row entry or fill state from the memories, and rows 1 to
+4 take no departing-row entry, so no stale contents from an earlier frame,
+from BIST or from power-up reach an output. No row is held across a frame
+boundary.
+
+3. Clocks, Resets and Modes
+===========================
+
+There is one clock, clk, entering on the west edge. It runs at 8.474 ns
+(118 MHz) in the functional and BIST modes and at 40 ns (25 MHz) in scan
+shift. The setup uncertainty is 0.25 ns and the hold uncertainty 50 ps in every
+mode. Setup is signed off at the slow corner (slow_1p08V_125C) and hold at the
+slow and fast corners, with 5% OCV derates.
+
+The reset rst_n is asserted asynchronously and released through a two-stage
+synchronizer at the top (reset_sync). The released reset is retimed by one
+stage inside each lane (reset_retime), so that its release meets recovery and
+removal across the die. While test_mode is high both stages are bypassed and
+rst_n drives the resets directly.
+
+The three timing modes are listed below.
+
+======  ========  ======================================  =======================
+Mode    Period    Case analysis                           Paths timed
+======  ========  ======================================  =======================
+func    8.474 ns  scan_en 0, test_mode 0, BIST enable     pixel pipeline,
+                  register output 0                       configuration, status
+bist    8.474 ns  scan_en 0, test_mode 0, BIST enable     BIST controller, BIST
+                  register output 1                       ports, read data to
+                                                          the comparators
+shift   40 ns     scan_en 1, test_mode 1                  scan chains, memory
+                                                          clock gates closed
+======  ========  ======================================  =======================
+
+4. Lane Microarchitecture
+=========================
+
+4.1 Lane ports
+--------------
+
+Every lane port is on the lane's south edge and is registered inside the lane.
+The pix\_ ports sit at the west end of that edge and the res\_ ports at the east
+end. The lane ports are listed below.
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==========================================
+clk, rst_n             in    1, 1   clock and the reset from reset_sync
+test_mode, scan_en     in    1, 1   scan controls
+scan_in, scan_out      in    4      the lane's chains
+                       out   4
+pix_valid              in    1      pixel word valid
+pix_disparity          in    9      disparity
+pix_confidence         in    4      confidence
+pix_guide              in    8      guide intensity
+pix_line_start         in    1      first pixel of a line
+pix_frame_start        in    1      first pixel of a frame
+res_valid              out   1      result word valid
+res_data               out   15     result word
+cfg_stripe_width       in    9      W of this stripe
+cfg_first_own          in    5      F of this stripe
+cfg_min_weight         in    9      MIN_WEIGHT snapshot
+cfg_band_threshold     in    8      BAND_THRESHOLD snapshot
+cfg_band_ref0          in    8      BAND_REF0 snapshot
+cfg_band_ref1          in    8      BAND_REF1 snapshot
+cfg_class_thresholds   in    12     CLASS_THRESHOLDS snapshot
+bist_enable            in    1      A_BIST_EN of all five macros
+bist_hold              in    1      holds the functional memory enables low
+bist_mem_enable        in    1      A_BIST_MEN
+bist_write             in    1      A_BIST_WEN
+bist_read              in    1      A_BIST_REN
+bist_addr              in    9      A_BIST_ADDR
+bist_data              in    1      background bit, written to all 64 bits and
+                                    expected on reads
+bist_clear             in    1      clears the sticky fail flags
+bist_fail              out   5      sticky fail flag per macro
+=====================  ====  =====  ==========================================
+
+The top drives only pixel words on pix\_. cfg\_ changes only at frame
+boundaries, at least 64 cycles before the lane's own frame start that uses it.
+scan_out is tied low in the RTL, and the flow stitches the chains.
+
+4.2 Units
+---------
+
+Each lane contains the units below, one module per file.
+
+==================  ==========================================================
+Unit                Function
+==================  ==========================================================
+lane_input          input register, memory read scheduling, column and row
+                    counters, binning, band and class
+hist_slice (4)      slice k holds bins 8k to 8k+7 in both bands: read-data and
+                    write-data registers, count update, K column registers,
+                    kernel adder tree, band weighting, slice prefix sums
+row_store           departing-row ring and fill state in the fifth memory,
+                    with a queue of late masked writes
+median_select       slice thresholds, selected bin, keep, bin center or
+                    invalid
+hole_fill           nearest valid pixel to the left or above within 15
+lane_output         result register
+bist_collar (5)     BIST port registers and comparator of one memory
+sram_512x64 (5)     wrapper of the macro, A_DLY and A_BIST_BM tied high
+clock_gate (5)      wrapper of sg13g2_lgcp_1 on each memory clock
+reset_retime        wrapper of the lane's reset stage
+==================  ==========================================================
+
+4.3 Memories
+------------
+
+Each memory word holds one stripe column (512 words against at most 501
+columns). The word layouts are given below.
+
+==============  ==============================================================
+Memory          Word contents
+==============  ==============================================================
+hist0 to hist3  16 counts of 4 bits: count i (bits 4i+3:4i) is bin 8k+(i mod
+                8) of band i/8, for hist k
+row_store       bits 39:0 ring of five row entries {class[1:0], band,
+                bin[4:0]}, entry e in bits 8e+7:8e, indexed by row mod 5;
+                bits 48:40 last valid disparity above; bits 52:49 its
+                distance from the next row (0 when none); bits 63:53 unused
+==============  ==============================================================
+
+The column counter wraps at the stripe width, so the address of a line's first
+pixel is ready before the pixel reaches the lane. A memory read is clocked one
+edge after the lane input register. Reads take priority. A histogram write that
+meets a read waits one cycle, so the latency is the same in either arrival
+phase.
+
+The row store is read with the histograms. Its write is late, once the refined
+result of that column is known, with A_BM selecting the new ring entry and the
+fill state. At the end of a line of stripe 3, H+1 windows complete together,
+so up to H+1 row store writes meet the next line's reads. The writes wait in a
+queue of H+1 entries (column, ring entry, fill state) and are made in cycles
+without a read. A queued write to a column is made before that column is read
+again, because the next read of a column comes a whole line later.
+
+The column registers shift only when a column arrives. Each window is the
+masked sum of the column registers that belong to its line, so the next line's
+first columns can enter while the last windows of a line are still summed.
+After the last pixel of a line the remaining H windows are summed on the
+cycles right after it, with the missing columns masked, without waiting for
+the next line.
+
+Each lane holds two copies of the configuration. It loads the cfg\_ ports
+into the next copy at its own frame start and switches to it. Every window
+carries the select of its frame's copy down the pipeline, so the last windows
+of a frame are weighted and selected with that frame's configuration.
+
+4.4 Pipeline and latency
+------------------------
+
+Cycle 0 is the cycle in which the pixel that completes a window is on the
+unit's input pins. The register stages are listed below.
+
+====  ========================================================  ==============
+Edge  Register stage                                            Unit
+====  ========================================================  ==============
+1     top input register                                        stripe_input
+2     lane input register, address and read enables loaded      lane_input
+3     memories clocked for the read, bin, band and class        lane_input
+4     read-data registers                                       hist_slice,
+                                                                row_store
+5     updated column histogram, also the write-data register    hist_slice
+6     kernel histogram, the masked sum of the column registers  hist_slice
+7     band-weighted bin counts                                  hist_slice
+8     slice prefix sums and slice totals                        hist_slice
+9     slice thresholds (half the total less the slices below)   median_select
+10    selected bin                                              median_select
+11    refined disparity and kind                                median_select
+12    filled result in the lane result register                 hole_fill,
+                                                                lane_output
+13    realignment and output register                           lane_realign,
+                                                                stripe_output
+====  ========================================================  ==============
+
+The refined pixel is on the output pins in cycle 13. The kernel histogram is
+computed in one cycle at edge 6. The center pixel's disparity, intensity and
+class arrived H pixels before the completing pixel and are held in flops. A
+pixel that completes several windows at the end of a line releases them on
+consecutive cycles, so the last leaves in cycle 13+H.
+
+5. Top Microarchitecture
+========================
+
+The top contains the units below.
+
+=================  ===========================================================
+Unit               Function
+=================  ===========================================================
+stripe_input       input registers near the pins, frame boundary detection,
+                   admission, packet words separated from pixels
+config_decoder     decodes configuration packets, holds the registers, takes
+                   the snapshot at each frame boundary
+lane_realign       holds the line-start word of each lane until all four lanes
+                   have theirs, then passes each lane's words as they come
+frame_counters     invalid and filled result words per frame
+status_packer      FRAME, BIST and CONFIG packets in free out0 cycles
+bist_controller    March C- on all 20 memories in parallel, one pass or fail
+                   bit per memory
+reset_sync         wrapper of the two-stage reset synchronizer
+stripe_output      output registers near the pins
+=================  ===========================================================
+
+The lane configuration ports cfg_stripe_width and cfg_first_own are constants
+of each lane instance, from the stripe geometry of K.
+
+6. Memory BIST and Scan
+=======================
+
+The BIST controller is started by a BIST_START packet. From the next cycle
+every pixel word is dropped. The controller waits 32 cycles for the lane
+pipelines and row store queues to drain and raises bist_hold, which holds the
+functional memory enables low. A_BIST_EN is asserted one cycle before the first
+operation and released one cycle after the last, so no functional access falls
+in the cycle before or after either A_BIST_EN edge, as the macro's datasheet
+requires. bist_hold falls two cycles after A_BIST_EN.
+
+March C- has six elements: up(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+down(r1, w0); up(r0). With 512 words that is 5,120 operations, one per cycle
+on all 20 macros at once. The controller drives the bist\_ ports of all four
+lanes through one pipeline register at the top and one in each lane. Each
+bist_collar registers the command again at its memory's pin edge and drives
+only the A_BIST\_ pins, with the background bit on all 64 A_BIST_DIN bits. The
+read data is taken from the functional read-data register one cycle after the
+read and compared with the expected background. A mismatch in any bit sets that
+memory's sticky fail flag. bist_clear clears the flags at the start of a test.
+The functional A_ADDR, A_DIN, A_BM, A_MEN, A_WEN, A_REN and A_DOUT pins connect
+straight to their registers, with no BIST logic between.
+
+Scan uses mux-D scan flops. Every flop is on a chain, the memory input and
+read-data registers included. Each lane has four chains and the top has four,
+and every chain is within 10% of its level's mean length. The scan ports are
+declared in the RTL with scan_out tied low, and the flow stitches the chains.
+Each memory clock passes through a clock gate whose enable is low while scan_en
+is high, so the macros are idle during shift.
+
+7. Floorplan
+============
+
+7.1 Unit
+--------
+
+The unit outline is about 2.5:1 with its long side south. A strip along the
+south edge holds the top logic, between the stripe pins and the lanes. The four
+lanes stand side by side above it, lane 0 at the west, separated by plain
+channels of 40 um that hold no cells. The regions of the first estimate are
+listed below. They are set again at RTL freeze from the routed lane.
+
+===========  =================  ==============  ============
+Region       x (um)             y (um)          Contents
+===========  =================  ==============  ============
+west margin  0 to 40            all             clock, reset and scan pins
+top strip    40 to 4920         0 to 150        top logic
+lane k       40+1230k to        150 to 1960     dru_lane
+             1230+1230k
+die          4940               1980            aspect 2.49
+===========  =================  ==============  ============
+
+7.2 Lane
+--------
+
+A lane is about 1190 um wide and 1810 um tall, an aspect of 1.52, so that the
+macros and standard cells fill about 52% of its core. The five macros stand in
+one column 10 um inside the lane's west edge. A logic column about 370 um wide
+runs the full height on the east side and carries every vertical route, because
+Metal5 (horizontal) is the only lane signal layer above the macros. The
+histogram macros are paired with their pin edges facing a shared channel, so
+each slice sits at the pins of its memory. The macro placement is given below.
+
+==========  ===========  ===============  ======================
+Memory      Orientation  Pin edge faces   y of lower edge (um)
+==========  ===========  ===============  ======================
+row_store   R0           south band       400.00
+hist0       MX           channel A        611.34
+hist1       R0           channel A        1002.68
+hist2       MX           channel B        1214.02
+hist3       R0           channel B        1605.36
+==========  ===========  ===============  ======================
+
+Each macro has a halo of 10 um on its pin edge, its back edge and its west end,
+and 20 um on its east end. Back-to-back macros are therefore 20 um apart, and
+hist3's back halo ends at 1806.70 um, inside the lane. The south band below
+the row store (about 390 um) holds lane_input, median_select, hole_fill,
+lane_output and the row store's collar. Channels A and B (about 200 um) hold
+two slices each with their collars.
+
+8. Power
+========
+
+The lane grid has Metal1 rails, Metal5 horizontal straps across the macros'
+Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and TopMetal1 vertical straps,
+which are the lane's supply pins. The top has Metal1 rails and TopMetal1 straps
+in its strip, and TopMetal2 horizontal straps over the whole unit, joined to
+each lane's TopMetal1 pins. The TopMetal2 straps are the unit's supply pins.
+The chip joins them only at their ends, so the top's IR analysis feeds each
+rail at the strap ends on the west and east edges. About 0.2 A flows per rail,
+which needs at least 5% of the TopMetal2 area per net to hold 1.5%. The static
+IR drop limit of 3% per rail is shared as 1.5% in the lane and 1.5% at the top,
+because the drops add.
+
+Lanes route signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1 and uses TopMetal2 for power only.
+
+9. Timing Budgets
+=================
+
+The unit's input delay is 3.8 ns and its output delay 3.4 ns in the func and
+bist modes, counted from the mean clock arrival at the registers. In shift mode
+every port has 10 ns in and out. Inputs are driven by sg13g2_buf_4, the clock
+by sg13g2_buf_8, and each output carries 10 fF.
+
+Each lane port is registered on both sides. The top gets 60% of the period
+(5.08 ns) for a path between a top register and a lane port, because those
+paths cross up to 2.5 mm of the strip. The lane gets 40% (3.39 ns) between its
+port and its register.
+
+The memory read is the binding path. A_DOUT arrives 6.42 to 6.56 ns after the
+memory clock at the slow corner, which leaves about 1 ns for the wire to the
+read-data register and its setup. The read-data registers are placed at their
+pins, and the memory clock branch is built to arrive about 0.5 ns before the
+register tree. The early branch also helps the memory input hold times, which
+reach 1.05 ns at the slow corner.
+
+10. Sign-off and Own Checks
+===========================
+
+The specification's limits are signoff/dru_lane.limits.toml and
+signoff/dru.limits.toml. The lane is signed off whole, and then the top with
+the lane as a hardened macro (LEF, GDS and per-corner Liberty). The project's
+own scripts cover what the sign-off command does not, as listed below.
+
+============  ==============================================================
+Key           Check
+============  ==============================================================
+flat_timing   both levels' netlists and parasitics in one STA session, every
+              mode at the slow and fast corners
+bist_netlist  the BIST run on the assembled final netlists, within 6,000
+              cycles, one result per macro
+bist_isolation  no BIST cell on any functional memory pin's path
+scan_shift    a shift simulation through all 20 chains
+reset_x       a four-state Icarus run in which no control output is unknown
+              after reset
+floorplan     utilization, aspects, channels, halos, orientations, pin edges
+              and order, routing layers, chain lengths
+============  ==============================================================
+
+The throughput, latency and BIST length are checked by the testbench, which
+prints FIGURE mpixels_per_s, FIGURE latency_cycles and FIGURE bist_cycles.

@@ -1,0 +1,64 @@
+# DRU top level: the specification's limits
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Twice the planned 12,000 cells of the top's own logic
+cells = 24000
+
+[limits]
+# The 3% static drop per rail is shared with the lane partitions
+ir_drop_pct = 1.5
+
+[routing]
+top_layer        = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+# Clock: scan shift first, because the first entry that matches binds
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func", "bist"]
+period_ns      = 8.474
+uncertainty_ns = [0.05, 0.25]
+
+# Ports: the clock driver first, then scan shift, then the stripe budgets
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+against   = "mean"
+
+# Throughput, latency and BIST length, from the testbench's FIGURE lines
+[[goal]]
+figure = "bench_mpixels_per_s"
+min    = 207.4
+
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 16
+
+[[goal]]
+figure = "bench_bist_cycles"
+max    = 6000

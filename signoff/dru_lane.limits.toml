@@ -1,0 +1,28 @@
+# DRU lane partition: the specification's limits
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Twice the planned 17,000 cells of one lane
+cells = 34000
+
+[limits]
+# The 3% static drop per rail is shared with the top level
+ir_drop_pct = 1.5
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Scan shift first, because the first entry that matches binds
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func", "bist"]
+period_ns      = 8.474
+uncertainty_ns = [0.05, 0.25]
