@@ -169,9 +169,13 @@ bist_clear             in    1      clears the sticky fail flags
 bist_fail              out   5      sticky fail flag per macro
 =====================  ====  =====  ==========================================
 
-The top drives only pixel words on pix\_. cfg\_ changes only at frame
-boundaries, at least 64 cycles before the lane's own frame start that uses it.
-scan_out is tied low in the RTL, and the flow stitches the chains.
+The top drives only pixel words on pix\_. The top loads the configuration
+snapshot with the boundary's frame-start word at edge 1, so the new cfg\_
+values are on the ports in the same cycle as that word is on pix\_ of its
+lane, and they hold until the next boundary. Each lane loads cfg\_ together
+with its own frame-start pixel at edge 2, which is the boundary's word or
+comes at most 2L+1 cycles after it. scan_out is tied low in the RTL, and the
+flow stitches the chains.
 
 4.2 Units
 ---------

@@ -22,8 +22,8 @@ them.
 ==============
 
 Each case is a folder tests/cases/NAME/ with the files below. Every file is
-read with $readmemh. The first line of each file is the number of entries
-that follow, in hex.
+read with $readmemh. Each file starts with a comment line naming its
+generator, then the number of entries that follow, in hex.
 
 ==========  ==============================================================
 File        Content

@@ -1,0 +1,174 @@
+.. ============================================================================
+.. design_review.rst : DRU plan review findings and their coverage
+.. ============================================================================
+
+========================
+DRU Design Review Record
+========================
+
+1. Review
+=========
+
+The plan of the DRU was reviewed by working concrete cases through it step by
+step: ordinary traffic, limits and mode changes, and the area, timing and power
+budgets. Each fault was shown with a failing case, and the DRU Specification
+and the DRU Interface Specification were then corrected. Entries 1 to 10 came
+from the first pass over the plan, and entry 10 records a decision, not a
+fault. Entries 11 to 14 were found afterwards by a further reading of the plan,
+and no simulation was run for them.
+
+The testbench cases and the implementation flow are not built yet at this
+revision. The last column of the table names the run that is to cover each
+finding, and says nothing about its result.
+
+2. Findings
+===========
+
+The findings are listed below.
+
+===  ========================  ======  ======================  =================
+No.  Failing case              Sev.    Fix                     Covered by
+===  ========================  ======  ======================  =================
+1    line-end windows wait     high    remaining windows       workload, latency
+     for the next line                 summed after the last   check in all runs
+                                       pixel, 13-cycle
+                                       pipeline
+2    first pixel of a line     high    counter wraps at the    bist, phase
+     reads the wrong word              stripe width, read one
+                                       edge after the input
+                                       register
+3    row 0 fills from stale    high    row 0 takes nothing     holes, bist
+     fill state                        from the memories
+4    BIST start overlaps       high    pixels dropped, drain,  bist_midstream,
+     pixel traffic                     enables held low        bist
+                                       around A_BIST_EN edges
+5    realignment waits for     medium  own columns only,       phase, workload
+     skewed or wider stripes           line-start alignment
+6    configuration switches    medium  two copies per lane,    config
+     late, on stripe 0 only            select carried with
+                                       each window
+7    overlap too narrow for    medium  left overlap of 15+H    holes
+     the left hole fill                columns
+8    top IR judged from an     medium  sources at the strap    top IR analysis,
+     unreal feed                       ends, 5% strap area     sources at the
+                                                               strap ends
+9    macro column overruns     medium  lane 1190 x 1810 um,    floorplan check
+     the lane                          column 10 um inside
+10   window one-sided in       none    none, a decision        workload
+     rows
+11   row store writes lost at  high    queue of H+1 late       holes, workload
+     a stripe 3 line end               writes
+12   lane 0 restarts one       high    frame boundary rule,    reset,
+     frame before lanes 1-3            whole frames admitted   bist_midstream
+13   packet near a line start  medium  packets between lines   config, random1,
+     breaks realignment                only                    random2
+14   one frame refined with    medium  one snapshot at the     config
+     two configurations                frame boundary
+===  ========================  ======  ======================  =================
+
+3. Notes on the Findings
+========================
+
+**1. Line-end windows wait for the next line.** At K = 5 the last pixel of a
+line of stripe 3 completes the windows of columns W-3 to W-1. The plan summed
+the last two in the slots of the next line's first two pixels, so they left in
+cycles 18 and 19 with back-to-back lines, and the last line of a frame waited
+for the next frame. The lane now sums the remaining H windows on the cycles
+right after the last pixel with the missing columns masked, and the pipeline is
+13 cycles (DRU Specification, sections 4.3 and 4.4).
+
+**2. First pixel of a line reads the wrong word.** The read was clocked by the
+edge that loaded the lane input register, and the column counter still held W
+from the previous line. Column 0 of the next line therefore read word W (BIST
+background or power-up contents) and wrote word 0, which corrupted the windows
+of columns 0 to H in every row. The counter now wraps at the stripe width, a
+constant of each lane, and the read is clocked one edge after the input
+register (DRU Specification, section 4.3).
+
+**3. Row 0 fills from stale fill state.** In row 0 the fill state read from the
+row store still held the previous frame's last valid disparity, the BIST
+background or power-up data, so an invalid pixel of row 0 left as filled. Row 0
+now takes no histogram, departing-row entry or fill state from the memories,
+and rows 1 to 4 take no departing-row entry (DRU Specification, section 2.3).
+
+**4. BIST start overlaps pixel traffic.** A BIST_START near a frame start raised
+A_BIST_EN while functional reads and writes went on, against the macro
+datasheet's rule of no access in the cycle before or after an A_BIST_EN edge.
+March data then reached the read-data registers and several lines per lane were
+refined from test patterns. Every pixel word is now dropped from the cycle after
+the BIST_START header, the controller waits 32 cycles for the lanes to drain,
+bist_hold keeps the functional enables low around both A_BIST_EN edges, and
+refinement resumes at the next admitted frame (DRU Specification, section 6,
+and DRU Interface Specification, section 6.4).
+
+**5. Realignment waits for skewed or wider stripes.** The realignment buffers
+released a word only when all four lanes had one. A stripe one pixel late in the
+odd phase held the other lanes' words until cycle 18, and the inner stripes,
+two columns wider than the edge stripes, drifted by two words a line until the
+buffers overflowed. The lanes now return only their own columns, the matcher
+aligns own columns within one cycle, and only line-start words are realigned
+(DRU Interface Specification, sections 3.2 and 6.2).
+
+**6. Configuration switches late and on stripe 0 only.** The new configuration
+reached the lanes two edges after stripe 0's frame start, so pixel (0, 0) was
+binned with the old thresholds and the previous frame's last windows were
+weighted with the new references. Each lane now holds two copies, switches at
+its own frame start and carries the copy select with every window (DRU
+Specification, section 4.3).
+
+**7. Overlap too narrow for the left hole fill.** With a left overlap of H
+columns at K = 5, stripe 1 began at image column 478. A hole at image column 480
+whose nearest valid pixel to the left was at column 470 stayed invalid, because
+lane 1 never received column 470. The left overlap is now 15+H columns, which
+gives stripes of at most 501 columns at K = 7, within the 512 memory words and
+the line time (DRU Interface Specification, section 3.1).
+
+**8. Top IR judged from an unreal feed.** With the TopMetal2 straps declared as
+pins, the IR analysis fed every strap along its whole length and reported almost
+no drop. The chip can join the straps only at their ends, and about 0.2 A per
+rail over 4,940 um with the default strap density gives about 2.6% at the
+middle, against a share of 1.5%. The top's IR analysis now feeds each rail at
+the strap ends on the west and east edges, and the straps take at least 5% of
+the TopMetal2 area per net (DRU Specification, section 8).
+
+**9. Macro column overruns the lane.** At the planned positions the back halo of
+hist3 ended at 1,809.34 um in a lane 1,800 um tall, and the macro column was
+flush with the lane's west edge. The lane is now 1,190 um by 1,810 um with the
+column 10 um inside its west edge, hist3's back halo ends at 1,806.70 um, and
+the unit is 4,940 um by 1,980 um (DRU Specification, section 7).
+
+**10. Window one-sided in rows.** The window covers the refined pixel's row and
+the four rows above it. A centered window would need the disparity and
+intensity of two more rows besides the departing-row ring and the fill state,
+77 bits against the 64 of a row store word. This was recorded as a decision and
+not a fault, so the specification was left as it is.
+
+**11. Row store writes lost at a stripe 3 line end.** At K = 5, with the next
+line of stripe 3 following without a gap, the last pixel completes three
+windows whose late row store writes meet each other and the next line's reads.
+A one-cycle wait cannot hold three writes, so one ring entry stays stale and
+that column's histogram is wrong for the rest of the frame. The late writes now
+wait in a queue of H+1 entries (column, ring entry, fill state) that drains in
+cycles without a read (DRU Specification, section 4.3).
+
+**12. Lane 0 restarts one frame before lanes 1 to 3.** Stripes 1 to 3 carry
+their frame start 2L cycles before stripe 0, so a test or reset that ended
+between the two would admit lane 0 alone. A frame boundary is now a frame start
+with no other frame start in the 64 cycles before it, none is recognized in the
+64 cycles after reset, whole frames are admitted or dropped at the boundary,
+and each stripe is forwarded from its own frame start of an admitted frame (DRU
+Interface Specification, section 6.1). The reset run releases rst_n 10 cycles
+after the frame start of stripes 1 to 3.
+
+**13. Packet near a line start breaks realignment.** A packet word on stripe 0
+between its line start and the pixel that completes its first window delays
+lane 0 by six cycles, and the realignment absorbs only one. Packet words are now
+allowed on stripe 0 only between lines, so the one-cycle alignment holds for
+every own column (DRU Interface Specification, section 3.2). The config and
+random runs place packets between lines just before a line start.
+
+**14. One frame refined with two configurations.** A WRITE completing between
+the frame start of stripes 1 to 3 and that of stripe 0 would have reached lane
+0 only. One snapshot is now taken for all four lanes at the frame boundary,
+which is the earliest frame start, and a write completing after it waits for
+the next frame (DRU Interface Specification, sections 4 and 6.1).
