@@ -222,7 +222,8 @@ line-start words of the next frame's first line leave, so the counts of frame n
 follow the first words of frame n+1. The frame number counts the frames that
 have left since reset from 0, in 12 bits. The invalid count is the number of
 result words of kind 3 and the filled count that of kind 2, over all four
-output stripes, saturating at 2^21-1. A frame cut by a BIST is not reported.
+output stripes, saturating at 2^21-1. A frame cut by a BIST is neither
+reported nor counted in the frame number.
 
 A BIST packet is queued when the test ends. Macro number 5k+m is memory m of
 lane k, with m = 0 to 3 for hist0 to hist3 and m = 4 for the row store. A fail

@@ -25,17 +25,16 @@ Each case is a folder tests/cases/NAME/ with the files below. Every file is
 read with $readmemh. Each file starts with a comment line naming its
 generator, then the number of entries that follow, in hex.
 
-==========  ==============================================================
-File        Content
-==========  ==============================================================
-stim.hex    one entry per cycle, 160 bits (40 hex digits): stripe 0 in
-            bits 31:0, stripe 1 in 63:32, stripe 2 in 95:64, stripe 3 in
-            127:96, control in 159:128
-exp0.hex    expected result words of output stripe 0, in order, 64 bits
-to exp3.hex
-pkt.hex     expected status packet words of output stripe 0, in order,
-            64 bits
-==========  ==============================================================
+============  ==============================================================
+File          Content
+============  ==============================================================
+stim.hex      one entry per cycle, 160 bits (40 hex digits): stripe 0 in
+              bits 31:0, stripe 1 in 63:32, stripe 2 in 95:64, stripe 3 in
+              127:96, control in 159:128
+exp{s}.hex    expected result words of output stripe s, in order, 64 bits
+pkt.hex       expected status packet words of output stripe 0, in order,
+              64 bits
+============  ==============================================================
 
 A stripe field of stim.hex holds {7'b0, valid, packet, frame_start,
 line_start, guide[7:0], confidence[3:0], disparity[8:0]} from bit 24 down.
@@ -49,6 +48,68 @@ is a word. Kind 1 is a reset mark: the words before it (back to the previous
 mark) need only form a prefix of that list in the output, because words in
 flight at a reset are lost, and the words after it must match in full. The
 reset mark sits at the point of the stream where the stimulus asserts rst_n.
+
+Every list starts with the mark of the reset that the stimulus starts in.
+Bits 59:32 of a reset mark hold the stim.hex index of the cycle in which
+rst_n falls. In pkt.hex, bits 59:32 of a status word hold the stim.hex index
+of the request that queued its packet: the READBACK or BIST_START header, or
+for a FRAME packet the completing pixel of the next frame's first line-start
+word. They help to read a log and are not checked.
+
+The generator runs the model on every stimulus and rejects one whose expected
+outputs would depend on timing that the interface leaves open. No frame
+boundary, BIST_START, READBACK or first dropped pixel falls between 5,000 and
+6,100 cycles after a BIST_START header, so the lists hold for any test length
+up to the 6,000 cycles allowed. WRITE data words are kept at least 8 cycles
+from every frame boundary, and status packet requests at least 40 cycles
+apart, so that the packet order never depends on latency. A frame cut by a
+BIST has not left the unit, so it is neither reported nor counted in the
+frame numbers of later FRAME packets.
+
+The cases are listed below. Each is one testbench run, selected by
++case=NAME together with the plusargs given.
+
+==============  ==========================  ==================================
+Case            Further plusargs            Content
+==============  ==========================  ==================================
+workload                                    three frames of 8 rows at the full
+                                            rate, back-to-back lines and
+                                            frames, default configuration
+bist                                        BIST on an idle stream, then two
+                                            frames, the first with holes in
+                                            row 0
+bist_fault      +fault_lane=2               read data bit 37 of macro 11
+                +fault_memory=1             (lane 2, hist1) stuck at 1, so
+                +fault_bit=37               the BIST packet has that fail bit
+                +fault_value=1              and any fail set
+bist_midstream                              BIST_START inside a frame, frames
+                                            dropped during the test, two
+                                            frames after it
+reset                                       reset during a test and in
+                                            mid-line, packets in the first
+                                            cycles after release, a frame
+                                            start within 64 cycles of
+                                            release, resets in blanking
+config                                      writes of every register,
+                                            discarded and ignored packet
+                                            words, packets on stripes 1 to 3,
+                                            a write between the stripe 1 and
+                                            stripe 0 frame starts
+phase                                       both phases, stripes one cycle
+                                            apart, stalls within lines,
+                                            varied blanking, holes in row 0
+                                            after a frame
+holes                                       holes across the seams, fill ties,
+                                            fill distances 15 and 16, holes
+                                            in row 0 and in the first column
+random1                                     random configurations, data,
+                                            blanking, stalls and packets
+random2                                     as random1, with extreme register
+                                            values
+==============  ==========================  ==================================
+
+The fault plusargs select memory m of lane k (m = 0 to 3 for hist0 to hist3,
+4 for the row store) and force one bit of its read data to the given value.
 
 3. Checks
 =========
