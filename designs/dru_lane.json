@@ -15,8 +15,18 @@
     "rtl/lane/dru_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.474, "target_ns": 8.474}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dru_tb",
     "instance": "dut.u_lane0",
@@ -34,16 +44,42 @@
       "tb/dru_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=bist",
+      "+case=bist_fault +fault_lane=2 +fault_memory=1 +fault_bit=37 +fault_value=1",
+      "+case=bist_midstream",
+      "+case=reset",
+      "+case=config",
+      "+case=phase",
+      "+case=holes",
+      "+case=random1",
+      "+case=random2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dru_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dru_lane/config.mk", "sdc": ["constraints/dru_lane_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dru_lane/config.mk",
+    "sdc": [
+      "constraints/dru_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,24 @@
+// ============================================================================
+// dru_fault_pkg.sv : stuck-at fault settings for the SRAM model
+// ============================================================================
+
+package dru_fault_pkg;
+
+  // Memory numbers follow the BIST packet: hist0 to hist3, then the row store
+  localparam int MEMORY_ROW_STORE = 4;
+
+  bit enabled    = 1'b0;
+  int lane       = 0;
+  int memory     = 0;
+  int data_bit   = 0;
+  bit data_value = 1'b0;
+
+  function automatic void plant(int lane_number, int memory_number, int bit_number, bit value);
+    enabled    = 1'b1;
+    lane       = lane_number;
+    memory     = memory_number;
+    data_bit   = bit_number;
+    data_value = value;
+  endfunction
+
+endpackage
