@@ -159,8 +159,8 @@ module hist_slice #(
   // Band weighting
   // ==========================================================================
 
-  // A column holds at most 15 counts in all, so no bin or total of a window
-  // exceeds 60 per column and SUM_WIDTH cannot overflow
+  // A column counts at most 15 over all its bins, so any bin or total of a
+  // window stays within 60 per column and fits SUM_WIDTH
   logic [7:0][SUM_WIDTH-1:0] weighted_next;
   logic [7:0][SUM_WIDTH-1:0] weighted_q;
 

@@ -141,7 +141,7 @@ module lane_input #(
   logic [2:0] ring_q;
   logic [1:0] line_q;
 
-  // A line start also restarts the column, so a cut line cannot shift the next
+  // Line starts also reset the column, so a line cut short cannot offset the next
   assign read_request = pix_valid;
   assign read_addr    = pix_line_start ? 9'd0 : column_q;
 

@@ -26,8 +26,9 @@ module stripe_output (
       out_data   <= '0;
       out_packet <= '0;
     end else begin
-      out_valid[3:1] <= word_valid[3:1];
-      out_data[3:1]  <= word_data[3:1];
+      out_valid[3:1]  <= word_valid[3:1];
+      out_data[3:1]   <= word_data[3:1];
+      out_packet[3:1] <= '0;
 
       // A result word goes first and the status word waits
       if (word_valid[0]) begin
