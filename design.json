@@ -52,6 +52,7 @@
       "+case=workload",
       "+case=bist",
       "+case=bist_fault +fault_lane=2 +fault_memory=1 +fault_bit=37 +fault_value=1",
+      "+case=bist_all +fault_all=1",
       "+case=bist_midstream",
       "+case=reset",
       "+case=config",

@@ -39,7 +39,10 @@ pkt.hex       expected status packet words of output stripe 0, in order,
 A stripe field of stim.hex holds {7'b0, valid, packet, frame_start,
 line_start, guide[7:0], confidence[3:0], disparity[8:0]} from bit 24 down.
 Bit 0 of the control field is rst_n. Entry i is driven onto the input pins
-for cycle i, so it is sampled by the clock edge that ends cycle i.
+for cycle i, so it is sampled by the clock edge that ends cycle i. In every
+cycle in which a stripe's valid bit is 0, its other fields hold pseudo-random
+values, seeded from the case name, because the unit must read them only with
+valid high.
 
 An entry of exp*.hex holds the kind in bits 63:60, the stim.hex index of the
 completing pixel in bits 59:32 and the result word in bits 14:0. An entry of
@@ -77,19 +80,30 @@ workload                                    three frames of 8 rows at the full
                                             frames, default configuration
 bist                                        BIST on an idle stream, then two
                                             frames, the first with holes in
-                                            row 0
+                                            row 0, then a second BIST_START
+                                            between rows 0 and 1 of a frame
+                                            and a frame dropped during that
+                                            test (pixels dropped 0, then 1)
 bist_fault      +fault_lane=2               read data bit 37 of macro 11
                 +fault_memory=1             (lane 2, hist1) stuck at 1, so
                 +fault_bit=37               the BIST packet has that fail bit
                 +fault_value=1              and any fail set
+bist_all        +fault_all=1                one stuck bit in every macro, so
+                                            the BIST packet has all 20 fail
+                                            bits and any fail set
 bist_midstream                              BIST_START inside a frame, frames
                                             dropped during the test, two
-                                            frames after it
+                                            frames after it, then a second
+                                            BIST on an idle stream (pixels
+                                            dropped 1, then 0)
 reset                                       reset during a test and in
                                             mid-line, packets in the first
                                             cycles after release, a frame
                                             start within 64 cycles of
-                                            release, resets in blanking
+                                            release, resets in blanking, a
+                                            2-cycle reset in mid-line that
+                                            falls while a word of own column
+                                            240 is on every output stripe
 config                                      writes of every register,
                                             discarded and ignored packet
                                             words, packets on stripes 1 to 3,
@@ -110,16 +124,41 @@ random2                                     as random1, with extreme register
 
 The fault plusargs select memory m of lane k (m = 0 to 3 for hist0 to hist3,
 4 for the row store) and force one bit of its read data to the given value.
+With +fault_all=1 the SRAM model forces one bit in each of the 20 macros at
+once. Macro n = 5k+m has bit 3n+1 stuck at n mod 2, so the bits run from 1
+(macro 0, stuck at 0) to 58 (macro 19, stuck at 1) and both stuck values
+occur in every lane.
 
 3. Checks
 =========
 
 The testbench checks each output stripe's result words and the status words
 against the expected lists, in order, and fails on any extra, missing or
-different word. It checks that no word leaves while rst_n is low. It measures
-the latency of each result word as the cycle in which it is on the output pins
-less the completing pixel's index, and fails above 16. A watchdog ends a run
+different word. The further checks are listed below. A watchdog ends a run
 that does not finish. Each run ends with BENCH PASS or BENCH FAIL.
+
+==================  ==========================================================
+Check               Rule
+==================  ==========================================================
+reset               out{s}_valid, out{s}_packet and out{s}_data of all four
+                    stripes are 0 one eighth of a period after rst_n falls
+                    and in every sample from then up to the one after the
+                    second edge that follows its rise
+latency             the cycle in which a result word is on the output pins,
+                    less the completing pixel's index, is 13 plus the number
+                    of earlier words with the same completing pixel, and a
+                    line-start word may take one cycle more, never above 16
+line start          a line-start result word is on all four output stripes in
+                    the same cycle or on none
+BIST length         every BIST packet's header is on the pins more than 5,120
+                    and at most 6,000 cycles after its BIST_START header
+packet stripes      out1_packet to out3_packet are never high
+==================  ==========================================================
+
+Outputs are sampled once a cycle, at the falling edge of clk. The extra
+sample after the fall of rst_n is needed because the reset is asynchronous,
+so a register that it does not clear is caught before the next edge reloads
+it. The BIST lower bound is the 5,120 operations of March C- on 512 words.
 
 The workload run prints FIGURE mpixels_per_s, the refined words of all four
 stripes divided by the cycles from the first input word to the last result

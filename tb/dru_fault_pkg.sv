@@ -6,12 +6,18 @@ package dru_fault_pkg;
 
   // Memory numbers follow the BIST packet: hist0 to hist3, then the row store
   localparam int MEMORY_ROW_STORE = 4;
+  localparam int MEMORIES         = 5;
+  localparam int MACROS           = 20;
 
+  // One fault
   bit enabled    = 1'b0;
   int lane       = 0;
   int memory     = 0;
   int data_bit   = 0;
   bit data_value = 1'b0;
+
+  // One fault in every macro
+  bit all_enabled = 1'b0;
 
   function automatic void plant(int lane_number, int memory_number, int bit_number, bit value);
     enabled    = 1'b1;
@@ -19,6 +25,18 @@ package dru_fault_pkg;
     memory     = memory_number;
     data_bit   = bit_number;
     data_value = value;
+  endfunction
+
+  function automatic void plant_all();
+    all_enabled = 1'b1;
+  endfunction
+
+  function automatic int all_bit(int macro);
+    return 3 * macro + 1;
+  endfunction
+
+  function automatic bit all_value(int macro);
+    return macro[0];
   endfunction
 
 endpackage

@@ -16,7 +16,10 @@ module dru_tb;
   localparam int PREROLL       = 4;
   localparam int DRAIN_CYCLES  = 200;
   localparam int BIST_LIMIT    = 6000;
+  localparam int BIST_MARCH    = 5120;
+  localparam int LATENCY       = 13;
   localparam int LATENCY_LIMIT = 16;
+  localparam int RESET_IGNORED = 2;
   localparam int PRINT_LIMIT   = 12;
 
   localparam logic [3:0] KIND_WORD  = 4'd0;
@@ -185,6 +188,15 @@ module dru_tb;
     int    memory;
     int    data_bit;
     int    value;
+    int    all;
+
+    if ($value$plusargs("fault_all=%d", all) && all != 0) begin
+      dru_fault_pkg::plant_all();
+      for (int macro = 0; macro < dru_fault_pkg::MACROS; macro++) begin
+        $display("Fault: macro %0d bit %0d stuck at %0d",
+                 macro, dru_fault_pkg::all_bit(macro), dru_fault_pkg::all_value(macro));
+      end
+    end
 
     if (!$value$plusargs("fault_lane=%d", lane)) begin
       return;
@@ -406,8 +418,11 @@ module dru_tb;
 
   function automatic void receive_result(int stripe, logic [14:0] word);
     logic [63:0] entry;
+    logic [63:0] previous;
     int          index;
     int          latency;
+    int          earliest;
+    int          latest;
 
     words_received++;
     last_result_cycle = cycle;
@@ -421,9 +436,21 @@ module dru_tb;
     if (latency > latency_max) begin
       latency_max = latency;
     end
-    if (latency > LATENCY_LIMIT) begin
-      report($sformatf("stripe %0d index %0d: latency %0d cycles, over %0d",
-                       stripe, index, latency, LATENCY_LIMIT));
+
+    // Windows completed by one pixel leave on consecutive cycles, and a
+    // line-start word can wait one cycle for the other stripes.
+    earliest = LATENCY;
+    for (int earlier = index - 1; earlier >= 0; earlier--) begin
+      previous = list_entry(stripe, earlier);
+      if (previous[63:60] != KIND_WORD || previous[59:32] != entry[59:32]) begin
+        break;
+      end
+      earliest++;
+    end
+    latest = entry[13] ? earliest + 1 : earliest;
+    if (latency < earliest || latency > latest || latency > LATENCY_LIMIT) begin
+      report($sformatf("stripe %0d index %0d: latency %0d cycles, expected %0d to %0d",
+                       stripe, index, latency, earliest, latest));
     end
   endfunction
 
@@ -435,9 +462,9 @@ module dru_tb;
         if (cycle - bist_start_cycle > bist_cycles_max) begin
           bist_cycles_max = cycle - bist_start_cycle;
         end
-        if (cycle - bist_start_cycle > BIST_LIMIT) begin
-          report($sformatf("BIST packet %0d cycles after BIST_START, over %0d",
-                           cycle - bist_start_cycle, BIST_LIMIT));
+        if (cycle - bist_start_cycle <= BIST_MARCH || cycle - bist_start_cycle > BIST_LIMIT) begin
+          report($sformatf("BIST packet %0d cycles after BIST_START, expected over %0d and at most %0d",
+                           cycle - bist_start_cycle, BIST_MARCH, BIST_LIMIT));
         end
         bist_tests++;
         bist_start_cycle = -1;
@@ -448,18 +475,37 @@ module dru_tb;
     void'(next_word(STATUS_LIST, word));
   endfunction
 
+  function automatic void check_low(string when);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      if (out_valid[stripe] || out_packet[stripe] || out_data[stripe] != '0) begin
+        report($sformatf("out%0d not low %s (valid %b, packet %b, data 0x%04h)",
+                         stripe, when, out_valid[stripe], out_packet[stripe], out_data[stripe]));
+      end
+    end
+  endfunction
+
   function automatic void check_outputs();
     logic [63:0] entry;
+    logic [3:0]  line_start;
 
-    if (!rst_n_driven && (out_valid != '0 || out_packet != '0 || out_data != '0)) begin
-      report($sformatf("outputs not low while rst_n is low (valid %b, packet %b)",
-                       out_valid, out_packet));
+    // The synchronizer releases the unit after the second edge
+    if (!rst_n_driven) begin
+      check_low("while rst_n is low");
+    end else if (cycle <= release_cycle + RESET_IGNORED) begin
+      check_low("before the reset is released");
     end
 
     for (int stripe = 1; stripe < 4; stripe++) begin
       if (out_packet[stripe]) begin
         report($sformatf("out%0d_packet is high", stripe));
       end
+    end
+
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      line_start[stripe] = out_valid[stripe] && !out_packet[stripe] && out_data[stripe][13];
+    end
+    if (line_start != '0 && line_start != '1) begin
+      report($sformatf("line-start words on some output stripes only (%b)", line_start));
     end
 
     for (int stripe = 0; stripe < 4; stripe++) begin
@@ -615,7 +661,7 @@ module dru_tb;
       end
 
       // Words sampled by the first two edges after release are ignored
-      if (entry[128] && cycle >= release_cycle + 2 && bist_start_cycle < 0
+      if (entry[128] && cycle >= release_cycle + RESET_IGNORED && bist_start_cycle < 0
           && is_bist_start(entry[31:0])) begin
         bist_start_cycle = cycle;
       end
@@ -624,9 +670,7 @@ module dru_tb;
       if (rst_n_driven && !entry[128]) begin
         rst_n_driven = 1'b0;
         #(period_ns / 8.0);
-        if (out_valid != '0 || out_packet != '0 || out_data != '0) begin
-          report("outputs not cleared by the asynchronous reset");
-        end
+        check_low("after the asynchronous reset");
       end
       rst_n_driven = entry[128];
     end

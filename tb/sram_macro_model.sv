@@ -58,11 +58,16 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   function automatic logic [63:0] apply_fault(logic [63:0] word);
     logic [63:0] result;
+    int          macro;
     result = word;
     if (dru_fault_pkg::enabled
         && dru_fault_pkg::lane == lane_index
         && dru_fault_pkg::memory == memory_index) begin
       result[dru_fault_pkg::data_bit] = dru_fault_pkg::data_value;
+    end
+    if (dru_fault_pkg::all_enabled && lane_index >= 0 && memory_index >= 0) begin
+      macro = dru_fault_pkg::MEMORIES * lane_index + memory_index;
+      result[dru_fault_pkg::all_bit(macro)] = dru_fault_pkg::all_value(macro);
     end
     return result;
   endfunction

@@ -8,6 +8,7 @@ import math
 import random
 import shutil
 import sys
+import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -20,6 +21,8 @@ PERIOD_NS    = 8.474
 RESET_CYCLES = 8
 TAIL_CYCLES  = 200
 FAULT_MACRO  = 11
+ALL_MACROS   = (1 << 20) - 1
+PULSE_CYCLES = 2
 
 BACKGROUND   = (0, 15, 200)
 HOLE         = (0, 0, 0)
@@ -66,8 +69,15 @@ class Stimulus:
     def finish(self, end):
         self.extend(end)
 
-    def entries(self):
-        return [dm.encode_entry([dm.encode_word(word) if word else 0 for word in row], rst_n)
+    def entries(self, junk=None):
+        """Stim entries, with random don't-care fields where a stripe is idle."""
+        def field(word):
+            if word:
+                return dm.encode_word(word)
+            if junk is None:
+                return 0
+            return dm.encode_word(idle_word(junk))
+        return [dm.encode_entry([field(word) for word in row], rst_n)
                 for row, rst_n in zip(self.words, self.rst_n)]
 
     # Packet words, one every two cycles
@@ -119,6 +129,11 @@ class Stimulus:
                 for column, cycle in enumerate(cycles):
                     pixel = image[row][dm.image_column(stripe, column, self.kernel_width)]
                     self.put(cycle, stripe, dm.pixel_word(pixel, column == 0, column == 0 and row == 0))
+
+
+def idle_word(rng):
+    return dm.StripeWord(0, rng.randrange(2), rng.randrange(2), rng.randrange(2),
+                         rng.randrange(256), rng.randrange(16), rng.randrange(512))
 
 
 class FrameTiming:
@@ -289,6 +304,16 @@ def case_bist(kernel_width):
     hole_run(image, 0, 1425, 1460)
     frame = place_frame(stim, image, header + dm.BIST_LATEST + 100)
     frame = place_frame(stim, scene_image(rng, 1), frame.next_start)
+
+    # Second test between rows 0 and 1 of a frame, with frames dropped during it
+    cut = place_frame(stim, scene_image(rng, 2), frame.next_start)
+    first, _ = cut.gap(0)
+    second = first + 4
+    stim.packet(second, bist_start_packet())
+    during = place_frame(stim, scene_image(rng, 1), cut.next_start + 100)
+    if during.boundary >= second + dm.BIST_EARLIEST:
+        raise ValueError("bist: the dropped frame starts too late")
+    frame = place_frame(stim, scene_image(rng, 1), second + dm.BIST_LATEST + 100)
     stim.finish(frame.end + TAIL_CYCLES)
     return Case(stim, notes={"bist_header": header})
 
@@ -299,6 +324,14 @@ def case_bist_fault(kernel_width):
     stim.packet(header, bist_start_packet())
     stim.finish(header + dm.BIST_LATEST + TAIL_CYCLES)
     return Case(stim, bist_fails=1 << FAULT_MACRO, notes={"bist_header": header})
+
+
+def case_bist_all(kernel_width):
+    stim = Stimulus(kernel_width)
+    header = stim.power_up() + 200
+    stim.packet(header, bist_start_packet())
+    stim.finish(header + dm.BIST_LATEST + TAIL_CYCLES)
+    return Case(stim, bist_fails=ALL_MACROS, notes={"bist_header": header})
 
 
 def case_bist_midstream(kernel_width):
@@ -327,7 +360,11 @@ def case_bist_midstream(kernel_width):
     start = max(header + dm.BIST_LATEST + 60, later.next_start + 20)
     frame = place_frame(stim, scene_image(rng, 2), start)
     frame = place_frame(stim, scene_image(rng, 1), frame.next_start)
-    stim.finish(frame.end + TAIL_CYCLES)
+
+    # Second test on an idle stream, so no pixel is dropped
+    second = frame.end + 100
+    stim.packet(second, bist_start_packet())
+    stim.finish(second + dm.BIST_LATEST + TAIL_CYCLES)
     return Case(stim, notes={"bist_header": header})
 
 
@@ -374,6 +411,14 @@ def case_reset(kernel_width):
     frame = place_frame(stim, scene_image(rng, 1), release + 120)
     frame = place_frame(stim, scene_image(rng, 1), frame.next_start)
 
+    # Short reset in row 1 while own column 240 leaves on every output stripe
+    pulsed = place_frame(stim, scene_image(rng, 2), frame.next_start)
+    own = 240
+    fall = pulsed.times[1][0][own + stim.half] + dm.LATENCY
+    stim.reset(fall, PULSE_CYCLES)
+    frame = place_frame(stim, scene_image(rng, 1), pulsed.next_start)
+    pulse = (fall, own)
+
     # Third reset, the WRITE header is sampled by the first edge after release
     fall = frame.end + 40
     stim.reset(fall, 4)
@@ -381,7 +426,17 @@ def case_reset(kernel_width):
     stim.packet(release, write_packet(0, 77))
     stim.packet(release + 40, readback_packet())
     stim.finish(release + TAIL_CYCLES)
-    return Case(stim)
+    return Case(stim, notes={"pulse": pulse})
+
+
+def check_pulse(expected, fall, own):
+    """A nonzero result word must be on every output stripe when the short reset falls."""
+    for stripe, results in enumerate(expected.results):
+        words = [word for kind, cycle, word in results
+                 if kind == dm.ENTRY_WORD and cycle + dm.LATENCY == fall]
+        if len(words) != 1 or words[0] == 0:
+            raise ValueError(f"reset: stripe {stripe} has no word of own column {own} on the pins "
+                             f"when rst_n falls at {fall}")
 
 
 def case_config(kernel_width):
@@ -576,6 +631,7 @@ CASES = {
     "workload":       case_workload,
     "bist":           case_bist,
     "bist_fault":     case_bist_fault,
+    "bist_all":       case_bist_all,
     "bist_midstream": case_bist_midstream,
     "reset":          case_reset,
     "config":         case_config,
@@ -604,11 +660,13 @@ def expected_entry(kind, cycle, word):
 
 def build(name, kernel_width, folder):
     case = CASES[name](kernel_width)
-    entries = case.stim.entries()
+    entries = case.stim.entries(junk=random.Random(zlib.crc32(name.encode())))
     model = dm.TopModel(kernel_width, bist_fails=case.bist_fails)
     expected = model.run(entries)
     if expected.problems:
         raise SystemExit(f"{name}: stimulus leaves the outcome open:\n  " + "\n  ".join(expected.problems))
+    if "pulse" in case.notes:
+        check_pulse(expected, *case.notes["pulse"])
 
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "stim.hex", entries, 40)

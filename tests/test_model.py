@@ -396,3 +396,87 @@ def test_generated_files_match_the_model(tmp_path):
         assert values == [gen.expected_entry(*entry) for entry in expected.results[stripe]]
     with open(folder / "pkt.hex") as handle:
         assert handle.readline().strip() == gen.HEADER
+
+
+# ----------------------------------------------------------------------------
+# Case properties
+# ----------------------------------------------------------------------------
+
+def test_idle_fields_are_ignored():
+    stim = gen.Stimulus(5)
+    rise = stim.power_up()
+    stim.packet(rise + 10, gen.write_packet(0, 20) + gen.readback_packet())
+    frame = small_frame(stim, rise + 100, rows=2)
+    first, _ = frame.gap(0)
+    stim.packet(first, gen.readback_packet())
+    frame = small_frame(stim, frame.next_start)
+    stim.finish(frame.end + 50)
+
+    clean = stim.entries()
+    noisy = stim.entries(junk=random.Random(9))
+    changed = 0
+    for clean_entry, noisy_entry in zip(clean, noisy):
+        clean_fields, clean_rst_n = dm.decode_entry(clean_entry)
+        noisy_fields, noisy_rst_n = dm.decode_entry(noisy_entry)
+        assert clean_rst_n == noisy_rst_n
+        for clean_field, noisy_field in zip(clean_fields, noisy_fields):
+            if clean_field >> 24 & 1:
+                assert noisy_field == clean_field
+            else:
+                assert noisy_field >> 24 == 0
+                changed += noisy_field != 0
+    assert changed > len(clean)
+
+    expected = dm.TopModel(5).run(clean)
+    assert not expected.problems
+    assert dm.TopModel(5).run(noisy).results == expected.results
+    assert dm.TopModel(5).run(noisy).packets == expected.packets
+
+
+def test_short_reset_in_a_line():
+    stim = gen.Stimulus(5)
+    rise = stim.power_up()
+    pulsed = small_frame(stim, rise + 100, rows=2)
+    fall = pulsed.times[1][0][100] + dm.LATENCY
+    stim.reset(fall, gen.PULSE_CYCLES)
+    frame = small_frame(stim, pulsed.next_start, seed=4)
+    stim.finish(frame.end + 50)
+    expected = run(stim)
+    assert not expected.problems
+    assert [f.admitted for f in expected.frames] == [True, True]
+    for stripe in range(4):
+        entries = expected.results[stripe]
+        marks = [index for index, entry in enumerate(entries) if entry[0] == dm.ENTRY_RESET]
+        assert [entries[index][1] for index in marks] == [0, fall]
+        before = entries[marks[0] + 1:marks[1]]
+        after = entries[marks[1] + 1:]
+        assert 480 < len(before) < 960
+        assert len(after) == 480
+        assert after[0][2] >> 13 == 3
+        assert all(cycle >= frame.boundary for _, cycle, _ in after)
+
+
+def status_packets(case):
+    """Status packets of a generated case, as lists of words."""
+    values = dm.load_hex(ROOT / "tests" / "cases" / case / "pkt.hex")
+    words = [value & 0x7FFF for value in values if value >> 60 == dm.ENTRY_WORD]
+    lengths = {dm.PACKET_FRAME: 5, dm.PACKET_BIST: 3, dm.PACKET_CONFIG: 5}
+    packets = []
+    while words:
+        length = lengths[words[0] >> 12]
+        packets.append(words[:length])
+        words = words[length:]
+    return packets
+
+
+@pytest.mark.parametrize("case, dropped", [("bist", [0, 1]), ("bist_midstream", [1, 0]),
+                                           ("bist_fault", [0]), ("bist_all", [0])])
+def test_pixels_dropped_bit_in_cases(case, dropped):
+    headers = [packet[0] for packet in status_packets(case) if packet[0] >> 12 == dm.PACKET_BIST]
+    assert [header & 1 for header in headers] == dropped
+
+
+def test_fail_bits_in_fault_cases():
+    assert dm.bist_packet(gen.ALL_MACROS, False) == [dm.PACKET_BIST << 12 | 2, 0x7FFF, 0x1F]
+    assert status_packets("bist_all") == [dm.bist_packet(gen.ALL_MACROS, False)]
+    assert status_packets("bist_fault") == [dm.bist_packet(1 << gen.FAULT_MACRO, False)]
