@@ -12,7 +12,8 @@ DRU Interface Specification
 The DRU has one clock, one reset, four input stripes from the stereo matcher,
 four output stripes to the depth formatter and the scan ports. Everything seen
 at these ports is defined here, fully enough to verify the unit from its pins.
-KERNEL_WIDTH is written K, and H is (K-1)/2. The planned value is K = 5.
+KERNEL_WIDTH is written K, and H is (K-1)/2. The unit is built with K = 3
+(DRU Specification, section 1).
 
 2. Unit Ports
 =============
@@ -59,14 +60,14 @@ columns 480s to 480s+479, and overlap columns on either side where a
 neighbouring stripe exists. The left overlap is L = 15+H columns and the right
 overlap is R = H columns. The stripe widths that follow are listed below.
 
-======  =========  =========  ===============  ===================  =====  =====
-Stripe  Left ovl.  Right ovl  First own col F  Width W              W, K=5 W, K=7
-======  =========  =========  ===============  ===================  =====  =====
-0       0          H          0                480+H                482    483
-1       15+H       H          15+H             495+2H               499    501
-2       15+H       H          15+H             495+2H               499    501
-3       15+H       0          15+H             495+H                497    498
-======  =========  =========  ===============  ===================  =====  =====
+======  =========  =========  ===============  ============  =====  =====  =====
+Stripe  Left ovl.  Right ovl  First own col F  Width W       K=3    K=5    K=7
+======  =========  =========  ===============  ============  =====  =====  =====
+0       0          H          0                480+H         481    482    483
+1       15+H       H          15+H             495+2H        497    499    501
+2       15+H       H          15+H             495+2H        497    499    501
+3       15+H       0          15+H             495+H         496    497    498
+======  =========  =========  ===============  ============  =====  =====  =====
 
 A stripe column c counts from 0 at the stripe's first word of a line. Own
 column j of stripe s is stripe column F+j and image column 480s+j.
@@ -92,7 +93,8 @@ The matcher keeps to these rules:
 * Packet words are sent on stripe 0 only, and only between lines: never
   between the line start of a line of stripe 0 and that line's last pixel.
 
-A line of 499 columns takes 998 cycles at one pixel every two cycles, against
+A line of 497 columns (K = 3) takes 994 cycles at one pixel every two
+cycles, against
 the 1,092 cycles that 1080 lines at 100 frames/s allow.
 
 3.3 Packet words
@@ -192,7 +194,7 @@ of a line leaves on all four output stripes in the same cycle, which is that of
 the latest of them. A line-start word can therefore leave in cycle 14. Other
 words leave as they come. The latency of every result word, counted from the
 cycle in which its completing pixel is on the pins, is at most the larger of
-14 and 13+H cycles, which is 15 at K = 5 and 16 at K = 7.
+14 and 13+H cycles, which is 14 at K = 3 and 5 and 16 at K = 7.
 
 6.3 Status packets
 ------------------

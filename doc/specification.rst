@@ -34,7 +34,21 @@ top        dru      one                  12,000 (own)       none
 
 The kernel width (parameter KERNEL_WIDTH, written K, odd, 3 to 7) sets the
 number of column histograms held in flops and the depth of the kernel adder
-tree. H is (K-1)/2. The ports, packets and registers are given in the DRU
+tree. H is (K-1)/2. Five columns were planned. The trial synthesis of the
+lane, listed below, came nearest the planned 17,000 cells at K = 3, so the
+unit is built with K = 3. The pixel rate does not depend on K.
+
+==  ===============================  ============================
+K   Lane cells, trial synthesis      Lane cells, flow synthesis
+==  ===============================  ============================
+3   18,083                           see the run record
+5   24,120                           see the run record
+7   28,184                           not run
+==  ===============================  ============================
+
+The trial synthesis is Yosys with the slow-corner library, flattened, with the
+default ABC script. The run records give the counts of the flow's own
+synthesis. The ports, packets and registers are given in the DRU
 Interface Specification, which this document does not repeat.
 
 2. Function

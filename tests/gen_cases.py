@@ -692,7 +692,7 @@ def summary(name, case, expected, cycles):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the DRU testbench cases.")
-    parser.add_argument("--kernel-width", type=int, default=5)
+    parser.add_argument("--kernel-width", type=int, default=3)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     options = parser.parse_args(argv)

@@ -5,7 +5,7 @@
 package dru_pkg;
 
   // Kernel width, odd, 3 to 7
-  localparam int KERNEL_WIDTH = 5;
+  localparam int KERNEL_WIDTH = 3;
 
   // Stripe geometry
   localparam int OWN_COLUMNS = 480;
