@@ -1,0 +1,198 @@
+# ============================================================================
+# Makefile : DRU implementation flow
+# ============================================================================
+
+SHELL        := bash
+.SHELLFLAGS  := -o pipefail -c
+NUM_CORES    ?= 4
+
+export PROJECT_ROOT := $(CURDIR)
+export TMPDIR       := /tmp
+
+ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+PLATFORM  = ihp-sg13g2
+VARIANT  ?= base
+
+CHECKS = $(CURDIR)/flow/checks
+
+# Lane through placement, then its checks, in this order
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory place-lane
+	$(MAKE) --no-print-directory check-place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-selftest
+
+# ============================================================================
+# Lane partition (dru_lane)
+# ============================================================================
+
+LANE_WORK    = $(CURDIR)/build/flow/dru_lane
+LANE_RESULTS = $(LANE_WORK)/results/$(PLATFORM)/dru_lane/$(VARIANT)
+LANE_REPORTS = $(LANE_WORK)/reports/$(PLATFORM)/dru_lane/$(VARIANT)
+LANE_LOGS    = $(LANE_WORK)/logs/$(PLATFORM)/dru_lane/$(VARIANT)
+LANE_FLOW    = $(wildcard flow/lib/*.tcl flow/dru_lane/*.tcl) flow/dru_lane/config.mk
+LANE_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dru_lane/config.mk \
+               WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(VARIANT)
+LANE_RUN     = $(LANE_ORFS) run RUN_SCRIPT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# A changed setting restarts synthesis, because ORFS tracks only the sources
+$(LANE_WORK)/$(VARIANT).synth.stamp: flow/dru_lane/config.mk
+	$(LANE_ORFS) clean_synth
+	mkdir -p $(@D)
+	touch $@
+
+.PHONY: synth-lane
+synth-lane: $(LANE_WORK)/$(VARIANT).synth.stamp
+	$(LANE_ORFS) synth
+	python3 $(CHECKS)/cell_count.py $(LANE_REPORTS)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops, power grid and placement
+# ----------------------------------------------------------------------------
+
+# ORFS does not track its hook scripts, so a changed flow script or setting
+# restarts the lane from the floorplan
+$(LANE_WORK)/$(VARIANT).stamp: $(LANE_FLOW)
+	$(LANE_ORFS) clean_floorplan clean_place
+	mkdir -p $(@D)
+	touch $@
+
+.PHONY: floorplan-lane
+floorplan-lane: synth-lane $(LANE_WORK)/$(VARIANT).stamp
+	$(LANE_ORFS) floorplan
+
+.PHONY: place-lane
+place-lane: floorplan-lane
+	$(LANE_ORFS) place
+	$(MAKE) --no-print-directory timing-lane
+
+# Setup at the slow corner against the placement target. A miss is reported,
+# not failed, and the paths are kept with the reports.
+LANE_SETUP_TARGET = -0.42
+
+.PHONY: timing-lane
+timing-lane:
+	$(LANE_RUN)=$(CHECKS)/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_STAGE=3_place TIMING_TARGET=$(LANE_SETUP_TARGET)
+
+# ----------------------------------------------------------------------------
+# Checks on the placed lane
+# ----------------------------------------------------------------------------
+
+# Every mode is checked before the target fails, the flow's own SDC first
+LANE_SDC = flow:dru_lane func:dru_lane_func bist:dru_lane_bist shift:dru_lane_shift
+
+.PHONY: check-place
+check-place:
+	status=0; \
+	$(foreach check,$(LANE_SDC),$(LANE_RUN)=$(CHECKS)/place_check.tcl \
+	  RUN_LOG_NAME_STEM=check_$(firstword $(subst :, ,$(check))) \
+	  CHECK_MODE=$(firstword $(subst :, ,$(check))) CHECK_DB=$(LANE_RESULTS)/3_place.odb \
+	  CHECK_SDC=$(CURDIR)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
+	exit $$status
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(LANE_RUN)=$(CHECKS)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_LEVEL=dru_lane CHECK_DB=$(LANE_RESULTS)/3_place.odb
+
+# The check must fail on a copy with u_hist1 mirrored, for that reason alone
+LANE_FLIPPED = $(LANE_RESULTS)/3_place_flipped.odb
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	$(LANE_RUN)=$(CHECKS)/flip_macro.tcl RUN_LOG_NAME_STEM=selftest_flip CHECK_LEVEL=dru_lane \
+	  CHECK_DB=$(LANE_RESULTS)/3_place.odb FLIPPED_DB=$(LANE_FLIPPED) FLIP_WRAPPER=u_hist1
+	if $(LANE_RUN)=$(CHECKS)/floorplan_check.tcl RUN_LOG_NAME_STEM=selftest_check \
+	     CHECK_LEVEL=dru_lane CHECK_DB=$(LANE_FLIPPED) > /dev/null 2>&1; then \
+	  echo "SELFTEST FAIL: the floorplan check passed a mirrored macro"; exit 1; \
+	fi
+	grep -q "^FAIL block u_hist1 orientation MX, expected R0" $(LANE_LOGS)/selftest_check.log
+	@echo "SELFTEST PASS: the floorplan check rejects u_hist1 in MX"
+
+# ----------------------------------------------------------------------------
+# Early views of the placed lane for the top
+# ----------------------------------------------------------------------------
+
+LANE_CORNERS  = slow typ fast
+LANE_ABSTRACT = $(LANE_RESULTS)/dru_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/dru_lane_%.lib)
+
+$(LANE_ABSTRACT) &: $(LANE_RESULTS)/3_place.odb flow/lib/abstract.tcl
+	$(foreach corner,$(LANE_CORNERS),$(LANE_RUN)=$(CURDIR)/flow/lib/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) &&) true
+
+.PHONY: abstract-lane
+abstract-lane: $(LANE_ABSTRACT)
+
+# ============================================================================
+# Unit top level (dru), with the lanes as blocks
+# ============================================================================
+
+TOP_WORK    = $(CURDIR)/build/flow/dru
+TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/dru/$(VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/$(PLATFORM)/dru/$(VARIANT)
+TOP_FLOW    = $(wildcard flow/lib/*.tcl flow/dru/*.tcl) flow/dru/config.mk
+TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dru/config.mk \
+              WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(VARIANT) LANE_VIEWS=$(LANE_RESULTS)
+TOP_RUN     = $(TOP_ORFS) run RUN_SCRIPT
+
+# ----------------------------------------------------------------------------
+# Synthesis, with the lane as a black box
+# ----------------------------------------------------------------------------
+
+$(TOP_WORK)/$(VARIANT).synth.stamp: flow/dru/config.mk flow/dru/blackbox.tcl
+	$(TOP_ORFS) clean_synth
+	mkdir -p $(@D)
+	touch $@
+
+.PHONY: synth-top
+synth-top: $(TOP_WORK)/$(VARIANT).synth.stamp
+	$(TOP_ORFS) synth
+	python3 $(CHECKS)/cell_count.py $(TOP_REPORTS)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops, power grid and placement of the strip
+# ----------------------------------------------------------------------------
+
+# The lane's early views restart the top from the floorplan too
+$(TOP_WORK)/$(VARIANT).stamp: $(TOP_FLOW) $(LANE_ABSTRACT)
+	$(TOP_ORFS) clean_floorplan clean_place
+	mkdir -p $(@D)
+	touch $@
+
+.PHONY: floorplan-top
+floorplan-top: synth-top $(TOP_WORK)/$(VARIANT).stamp
+	$(TOP_ORFS) floorplan
+
+# The top has no placement target yet, so its setup is reported against zero
+.PHONY: place-top
+place-top: floorplan-top
+	$(TOP_ORFS) place
+	$(TOP_RUN)=$(CHECKS)/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_STAGE=3_place TIMING_TARGET=0.0
+
+# ----------------------------------------------------------------------------
+# Checks on the placed top
+# ----------------------------------------------------------------------------
+
+
+TOP_SDC = flow:dru func:dru_func bist:dru_bist shift:dru_shift
+
+.PHONY: check-place-top
+check-place-top:
+	status=0; \
+	$(foreach check,$(TOP_SDC),$(TOP_RUN)=$(CHECKS)/place_check.tcl \
+	  RUN_LOG_NAME_STEM=check_$(firstword $(subst :, ,$(check))) \
+	  CHECK_MODE=$(firstword $(subst :, ,$(check))) CHECK_DB=$(TOP_RESULTS)/3_place.odb \
+	  CHECK_SDC=$(CURDIR)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
+	exit $$status
+
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	$(TOP_RUN)=$(CHECKS)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_LEVEL=dru CHECK_DB=$(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,58 @@
+# ============================================================================
+# dru_lane_bist.sdc : lane partition constraints, BIST mode
+# ============================================================================
+
+set period      8.474
+set port_budget [expr {0.6 * $period}]
+
+# ----------------------------------------------------------------------------
+# Clock clk
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# On-chip variation on cells and nets. The SRAM has slow, typical and fast
+# views, so it takes the same 5% as the standard cells.
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan off: scan flops take D and the reset stages are not bypassed
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# BIST on: the macros run on their BIST pins. The enables are set at the
+# port because case analysis does not pass the lane's port registers.
+set_case_analysis 1 [get_ports bist_enable]
+set_case_analysis 1 [get_ports bist_hold]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets: 60% of the period outside the lane, 40% inside
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max $port_budget [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0.0          [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0.0          [all_outputs]
+
+# rst_n is asserted asynchronously and released by the top's synchronizer.
+# Its release into the retiming stage keeps the port budget as a bound, and
+# its removal check is dropped because assertion is not timed.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+set_false_path -hold -from [get_ports rst_n]

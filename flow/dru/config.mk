@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk : ORFS settings of the unit top level
+# ============================================================================
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = dru
+export DESIGN_NICKNAME = dru
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+UNIT_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                 $(PROJECT_ROOT)/design.json)
+
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(UNIT_SOURCES))
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/dru.sdc
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_BLACKBOXES    = dru_lane
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/dru/blackbox.tcl
+
+# The lanes are blocks, with the abstract and timing views of the placed lane
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base
+
+export ADDITIONAL_LEFS      = $(LANE_VIEWS)/dru_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/dru_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/dru_lane_fast.lib
+
+# The unit's source list carries the lane's units too. The SRAM's view only
+# lets them parse, because the lane itself stays a black box. Synthesis must
+# not read the lane's view: the black box keeps the lane's parameters, which
+# the view lacks.
+SRAM_VIEW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+export ADDITIONAL_LIBS = $(SRAM_VIEW)
+
+# Setup is closed at the slow corner and hold at both. Synthesis maps
+# against the slow corner.
+export CORNERS   = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEW)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The area script gives faster logic on this kit than the speed script
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core spans the unit so that the grid covers the lanes. Rows remain in
+# the strip alone (see floorplan.tcl).
+export DIE_AREA  = 0 0 4940 1980
+export CORE_AREA = 40.32 3.78 4919.52 1958.04
+
+export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dru/floorplan.tcl
+export PDN_TCL            = $(PROJECT_ROOT)/flow/dru/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/place_repair.tcl

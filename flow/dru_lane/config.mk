@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : ORFS settings of the lane partition
+# ============================================================================
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = dru_lane
+export DESIGN_NICKNAME = dru_lane
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+LANE_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                 $(PROJECT_ROOT)/designs/dru_lane.json)
+
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(LANE_SOURCES))
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/dru_lane.sdc
+export SYNTH_HDL_FRONTEND  = slang
+
+SRAM     = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Setup is closed at the slow corner and hold at both, with the SRAM's view
+# in each. Synthesis maps against the slow corner.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The area script gives faster logic on this kit than the speed script
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 1190 1810
+export CORE_AREA = 2.88 3.78 1187.04 1806.84
+
+export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dru_lane/floorplan.tcl
+export PDN_TCL            = $(PROJECT_ROOT)/flow/dru_lane/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/place_repair.tcl

@@ -1,0 +1,34 @@
+# ============================================================================
+# abstract.tcl : early abstract and timing view of a placed level
+# ============================================================================
+
+# One corner a session, because with both loaded the fast view takes the
+# slow corner's clock-to-output
+set ::env(CORNERS) $::env(ABSTRACT_CORNER)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The clock port's driving cell would be counted into every arc of the view,
+# so the constraints are read without it
+set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set view_sdc $::env(OBJECTS_DIR)/abstract_$::env(ABSTRACT_CORNER).sdc
+set target [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {[string match "set_driving_cell*get_ports {clk}*" $line]} continue
+  puts $target $line
+}
+close $source
+close $target
+read_sdc $view_sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$::env(ABSTRACT_CORNER) $::env(RESULTS_DIR)/${name}_$::env(ABSTRACT_CORNER).lib
+
+if {$::env(ABSTRACT_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+}
