@@ -6,14 +6,63 @@ SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
 NUM_CORES    ?= 4
 
-export PROJECT_ROOT := $(CURDIR)
 export TMPDIR       := /tmp
+
+# The flow reads a copy of the sources that rsync -c updates only where the
+# content changed, so a stage restarts on new content and never on a date
+SRC    := $(CURDIR)/build/src
+MIRROR := $(shell mkdir -p $(SRC) && rsync -rc --delete design.json designs rtl constraints flow $(SRC)/ && echo done)
+ifneq ($(MIRROR),done)
+$(error the sources could not be copied to $(SRC))
+endif
+
+export PROJECT_ROOT := $(SRC)
 
 ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 PLATFORM  = ihp-sg13g2
 VARIANT  ?= base
 
-CHECKS = $(CURDIR)/flow/checks
+CHECKS = $(SRC)/flow/checks
+
+# ============================================================================
+# Test cases and continuous integration
+# ============================================================================
+
+KERNEL_WIDTH = $(shell sed -n 's/.*KERNEL_WIDTH = \([0-9]\);.*/\1/p' rtl/common/dru_pkg.sv)
+
+.PHONY: cases
+cases:
+	python3 tests/gen_cases.py --kernel-width $(KERNEL_WIDTH)
+
+# The committed cases must be what the generator writes today
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases_check
+	python3 tests/gen_cases.py --kernel-width $(KERNEL_WIDTH) --out build/cases_check > /dev/null
+	diff -r -q tests/cases build/cases_check --exclude README.rst
+
+SIGNOFF_CI = lock,design,bench,coverage,mutants
+
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run signoff/dru_lane.toml --only $(SIGNOFF_CI) --out build/ci/dru_lane
+	signoff run signoff/dru.toml --only $(SIGNOFF_CI) --out build/ci/dru
+
+# Both levels placed, their checks, and the early sign-off of each
+.PHONY: ci-layout
+ci-layout: ci-flow
+	signoff run signoff/dru_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/ci/early_dru_lane
+	$(MAKE) --no-print-directory abstract-lane
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory check-place-top
+	$(MAKE) --no-print-directory check-floorplan-top
+	signoff run signoff/dru.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/early_dru
+
+.PHONY: ci
+ci:
+	python3 -m pytest -q tests/test_model.py
+	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff ci-layout
 
 # Lane through placement, then its checks, in this order
 .PHONY: ci-flow
@@ -31,8 +80,8 @@ LANE_WORK    = $(CURDIR)/build/flow/dru_lane
 LANE_RESULTS = $(LANE_WORK)/results/$(PLATFORM)/dru_lane/$(VARIANT)
 LANE_REPORTS = $(LANE_WORK)/reports/$(PLATFORM)/dru_lane/$(VARIANT)
 LANE_LOGS    = $(LANE_WORK)/logs/$(PLATFORM)/dru_lane/$(VARIANT)
-LANE_FLOW    = $(wildcard flow/lib/*.tcl flow/dru_lane/*.tcl) flow/dru_lane/config.mk
-LANE_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dru_lane/config.mk \
+LANE_FLOW    = $(wildcard $(SRC)/flow/lib/*.tcl $(SRC)/flow/dru_lane/*.tcl) $(SRC)/flow/dru_lane/config.mk
+LANE_ORFS    = $(ORFS) DESIGN_CONFIG=$(SRC)/flow/dru_lane/config.mk \
                WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(VARIANT)
 LANE_RUN     = $(LANE_ORFS) run RUN_SCRIPT
 
@@ -41,7 +90,7 @@ LANE_RUN     = $(LANE_ORFS) run RUN_SCRIPT
 # ----------------------------------------------------------------------------
 
 # A changed setting restarts synthesis, because ORFS tracks only the sources
-$(LANE_WORK)/$(VARIANT).synth.stamp: flow/dru_lane/config.mk
+$(LANE_WORK)/$(VARIANT).synth.stamp: $(SRC)/flow/dru_lane/config.mk
 	$(LANE_ORFS) clean_synth
 	mkdir -p $(@D)
 	touch $@
@@ -93,7 +142,7 @@ check-place:
 	$(foreach check,$(LANE_SDC),$(LANE_RUN)=$(CHECKS)/place_check.tcl \
 	  RUN_LOG_NAME_STEM=check_$(firstword $(subst :, ,$(check))) \
 	  CHECK_MODE=$(firstword $(subst :, ,$(check))) CHECK_DB=$(LANE_RESULTS)/3_place.odb \
-	  CHECK_SDC=$(CURDIR)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
+	  CHECK_SDC=$(SRC)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
 	exit $$status
 
 .PHONY: check-floorplan
@@ -122,8 +171,8 @@ check-floorplan-selftest:
 LANE_CORNERS  = slow typ fast
 LANE_ABSTRACT = $(LANE_RESULTS)/dru_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/dru_lane_%.lib)
 
-$(LANE_ABSTRACT) &: $(LANE_RESULTS)/3_place.odb flow/lib/abstract.tcl
-	$(foreach corner,$(LANE_CORNERS),$(LANE_RUN)=$(CURDIR)/flow/lib/abstract.tcl \
+$(LANE_ABSTRACT) &: $(LANE_RESULTS)/3_place.odb $(SRC)/flow/lib/abstract.tcl
+	$(foreach corner,$(LANE_CORNERS),$(LANE_RUN)=$(SRC)/flow/lib/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) &&) true
 
 .PHONY: abstract-lane
@@ -136,8 +185,8 @@ abstract-lane: $(LANE_ABSTRACT)
 TOP_WORK    = $(CURDIR)/build/flow/dru
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/dru/$(VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/$(PLATFORM)/dru/$(VARIANT)
-TOP_FLOW    = $(wildcard flow/lib/*.tcl flow/dru/*.tcl) flow/dru/config.mk
-TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dru/config.mk \
+TOP_FLOW    = $(wildcard $(SRC)/flow/lib/*.tcl $(SRC)/flow/dru/*.tcl) $(SRC)/flow/dru/config.mk
+TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(SRC)/flow/dru/config.mk \
               WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(VARIANT) LANE_VIEWS=$(LANE_RESULTS)
 TOP_RUN     = $(TOP_ORFS) run RUN_SCRIPT
 
@@ -145,7 +194,7 @@ TOP_RUN     = $(TOP_ORFS) run RUN_SCRIPT
 # Synthesis, with the lane as a black box
 # ----------------------------------------------------------------------------
 
-$(TOP_WORK)/$(VARIANT).synth.stamp: flow/dru/config.mk flow/dru/blackbox.tcl
+$(TOP_WORK)/$(VARIANT).synth.stamp: $(SRC)/flow/dru/config.mk $(SRC)/flow/dru/blackbox.tcl
 	$(TOP_ORFS) clean_synth
 	mkdir -p $(@D)
 	touch $@
@@ -189,7 +238,7 @@ check-place-top:
 	$(foreach check,$(TOP_SDC),$(TOP_RUN)=$(CHECKS)/place_check.tcl \
 	  RUN_LOG_NAME_STEM=check_$(firstword $(subst :, ,$(check))) \
 	  CHECK_MODE=$(firstword $(subst :, ,$(check))) CHECK_DB=$(TOP_RESULTS)/3_place.odb \
-	  CHECK_SDC=$(CURDIR)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
+	  CHECK_SDC=$(SRC)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
 	exit $$status
 
 .PHONY: check-floorplan-top

@@ -7,6 +7,13 @@ design  = "design.json"
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/dru_fault_pkg.sv", "tb/sram_macro_model.sv"]
 
+# The lane partition as a hardened block, with the views of its own flow
+[[macro]]
+name = "dru_lane"
+lef  = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane.lef"
+gds  = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/6_final.gds"
+lib  = { slow = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane_slow.lib", typical = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane_typ.lib", fast = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane_fast.lib" }
+
 # Timing modes: functional first, as the main mode
 [[mode]]
 name = "func"
