@@ -387,7 +387,7 @@ def test_readback_near_frame_packet_is_flagged():
 
 
 def test_generated_files_match_the_model(tmp_path):
-    gen.main(["--out", str(tmp_path), "phase"])
+    gen.main(["--kernel-width", "5", "--out", str(tmp_path), "phase"])
     folder = tmp_path / "phase"
     entries = dm.load_hex(folder / "stim.hex")
     expected = dm.TopModel(5).run(entries)
