@@ -65,7 +65,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dru_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "dru_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,145 @@
+# ============================================================================
+# checks.mk : own checks on the netlists
+# ============================================================================
+
+# Every netlist below can be given on the command line, for example the
+# final ones: make check-bist-netlist CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v
+
+CHECK_OUT  = $(CURDIR)/build/checks
+CHECK_PY   = python3 $(CURDIR)/checks
+
+CHECK_LANE_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
+CHECK_TOP_NETLIST  ?= $(TOP_RESULTS)/1_2_yosys.v
+PLACED_LANE_DB     ?= $(LANE_RESULTS)/3_place.odb
+PLACED_LANE        ?= $(CHECK_OUT)/netlists/dru_lane_3_place.v
+ISOLATION_NETLISTS ?= $(CHECK_LANE_NETLIST) $(PLACED_LANE)
+SCAN_LANE_NETLIST  ?= $(LANE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST   ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: checks checks-selftest
+checks: check-bist-isolation check-reset-x check-bist-netlist check-scan-shift
+checks-selftest: check-bist-isolation-selftest check-reset-x-selftest \
+                 check-bist-netlist-selftest check-scan-shift-selftest
+
+# ----------------------------------------------------------------------------
+# Netlists written from databases
+# ----------------------------------------------------------------------------
+
+$(PLACED_LANE): $(PLACED_LANE_DB)
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@.part timeout 600 openroad -exit -no_init -threads 4 \
+	  $(CURDIR)/checks/write_netlist.tcl > $@.log 2>&1
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# BIST isolation of the functional memory pins
+# ----------------------------------------------------------------------------
+
+.PHONY: check-bist-isolation
+check-bist-isolation: $(filter $(CHECK_OUT)/%,$(ISOLATION_NETLISTS))
+	mkdir -p $(CHECK_OUT)/bist_isolation
+	status=0; \
+	$(foreach netlist,$(ISOLATION_NETLISTS),$(CHECK_PY)/bist_isolation.py $(netlist) \
+	  | tee $(CHECK_OUT)/bist_isolation/$(notdir $(basename $(netlist))).log || status=1;) \
+	exit $$status
+
+# The check must fail on a copy with a BIST mux in front of one A_ADDR bit
+ISOLATION_BAD = $(CHECK_OUT)/bist_isolation/dru_lane_address_mux.v
+
+.PHONY: check-bist-isolation-selftest
+check-bist-isolation-selftest:
+	mkdir -p $(CHECK_OUT)/bist_isolation
+	$(CHECK_PY)/netlist_fault.py address-mux $(CHECK_LANE_NETLIST) $(ISOLATION_BAD) \
+	  --top dru_lane --memory hist1 --bit 3
+	if $(CHECK_PY)/bist_isolation.py $(ISOLATION_BAD) > $(CHECK_OUT)/bist_isolation/selftest.log 2>&1; then \
+	  echo "SELFTEST FAIL: bist_isolation passed a mux on A_ADDR"; exit 1; \
+	fi
+	cat $(CHECK_OUT)/bist_isolation/selftest.log
+	grep -q "^ERROR: u_hist1.u_macro A_ADDR\[3\]: driven by sg13g2_mux2_1 selftest_mux" \
+	  $(CHECK_OUT)/bist_isolation/selftest.log
+	grep -q "^FAIL bist_isolation: 1 " $(CHECK_OUT)/bist_isolation/selftest.log
+	@echo "SELFTEST PASS: bist_isolation rejects the mux on u_hist1 A_ADDR[3], and only that"
+
+# ----------------------------------------------------------------------------
+# Outputs known after reset, four-state
+# ----------------------------------------------------------------------------
+
+.PHONY: check-reset-x
+check-reset-x:
+	mkdir -p $(CHECK_OUT)/reset_x
+	$(CHECK_PY)/reset_x.py --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
+	  --out $(CHECK_OUT)/reset_x/run | tee $(CHECK_OUT)/reset_x/check.log
+
+# The check must fail on a copy whose out0_valid register has no reset
+RESET_BAD = $(CHECK_OUT)/reset_x/dru_reset_tied.v
+
+.PHONY: check-reset-x-selftest
+check-reset-x-selftest:
+	mkdir -p $(CHECK_OUT)/reset_x
+	$(CHECK_PY)/netlist_fault.py reset-tie $(CHECK_TOP_NETLIST) $(RESET_BAD) --top dru --port out0_valid
+	if $(CHECK_PY)/reset_x.py --top-netlist $(RESET_BAD) --lane-netlist $(CHECK_LANE_NETLIST) \
+	     --out $(CHECK_OUT)/reset_x/selftest > $(CHECK_OUT)/reset_x/selftest.log 2>&1; then \
+	  echo "SELFTEST FAIL: reset_x passed an output register without reset"; exit 1; \
+	fi
+	cat $(CHECK_OUT)/reset_x/selftest.log
+	grep -q "^ERROR: .* before any clock edge: out0 unknown (valid x" $(CHECK_OUT)/reset_x/selftest.log
+	@echo "SELFTEST PASS: reset_x rejects out0_valid without its reset"
+
+# ----------------------------------------------------------------------------
+# Memory BIST on the assembled netlists
+# ----------------------------------------------------------------------------
+
+.PHONY: check-bist-netlist
+check-bist-netlist:
+	mkdir -p $(CHECK_OUT)/bist_netlist
+	$(CHECK_PY)/bist_netlist.py --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
+	  --out $(CHECK_OUT)/bist_netlist/run | tee $(CHECK_OUT)/bist_netlist/check.log
+
+# The check must fail on a lane copy whose row store read-data bit 5 is stuck
+# at 1, in both runs and for the row store of every lane
+BIST_BAD = $(CHECK_OUT)/bist_netlist/dru_lane_read_stuck.v
+
+.PHONY: check-bist-netlist-selftest
+check-bist-netlist-selftest:
+	mkdir -p $(CHECK_OUT)/bist_netlist
+	$(CHECK_PY)/netlist_fault.py read-stuck $(CHECK_LANE_NETLIST) $(BIST_BAD) \
+	  --top dru_lane --memory row_store --bit 5 --value 1
+	if $(CHECK_PY)/bist_netlist.py --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(BIST_BAD) \
+	     --out $(CHECK_OUT)/bist_netlist/selftest > $(CHECK_OUT)/bist_netlist/selftest.log 2>&1; then \
+	  echo "SELFTEST FAIL: bist_netlist passed a stuck read-data bit"; exit 1; \
+	fi
+	tail -12 $(CHECK_OUT)/bist_netlist/selftest.log
+	grep -q "^ERROR: bist: packet 0 fails \[4, 9, 14, 19\], expected \[\]" $(CHECK_OUT)/bist_netlist/selftest.log
+	grep -q "^ERROR: bist_fault: packet 0 fails \[4, 9, 11, 14, 19\], expected \[11\]" \
+	  $(CHECK_OUT)/bist_netlist/selftest.log
+	@echo "SELFTEST PASS: bist_netlist rejects the stuck row store read data in every lane"
+
+# ----------------------------------------------------------------------------
+# Scan shift through the 20 chains of the final netlists
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan-shift
+check-scan-shift:
+	mkdir -p $(CHECK_OUT)/scan_shift
+	$(CHECK_PY)/scan_shift.py --top-netlist $(SCAN_TOP_NETLIST) --lane-netlist $(SCAN_LANE_NETLIST) \
+	  --out $(CHECK_OUT)/scan_shift/run | tee $(CHECK_OUT)/scan_shift/check.log
+
+# The check must fail on a lane copy with one scan data input of chain 1 tied
+# low, on the four lane chains that it breaks
+SCAN_BAD = $(CHECK_OUT)/scan_shift/dru_lane_chain_broken.v
+
+.PHONY: check-scan-shift-selftest
+check-scan-shift-selftest:
+	mkdir -p $(CHECK_OUT)/scan_shift
+	$(CHECK_PY)/netlist_fault.py scan-break $(SCAN_LANE_NETLIST) $(SCAN_BAD) --top dru_lane --bit 1
+	if $(CHECK_PY)/scan_shift.py --top-netlist $(SCAN_TOP_NETLIST) --lane-netlist $(SCAN_BAD) \
+	     --out $(CHECK_OUT)/scan_shift/selftest > $(CHECK_OUT)/scan_shift/selftest.log 2>&1; then \
+	  echo "SELFTEST FAIL: scan_shift passed a broken chain"; exit 1; \
+	fi
+	tail -12 $(CHECK_OUT)/scan_shift/selftest.log
+	for chain in 5 9 13 17; do \
+	  grep -q "^ERROR: chain $$chain (u_lane.* chain 1): scan_out never repeats" \
+	    $(CHECK_OUT)/scan_shift/selftest.log || exit 1; \
+	done
+	test $$(grep -c "^ERROR: chain" $(CHECK_OUT)/scan_shift/selftest.log) -eq 4
+	@echo "SELFTEST PASS: scan_shift rejects the broken chain 1 of every lane"
