@@ -18,7 +18,8 @@ endif
 
 export PROJECT_ROOT := $(SRC)
 
-ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+# ORFS runs its steps one at a time, also under make -j
+ORFS      = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 PLATFORM  = ihp-sg13g2
 VARIANT  ?= base
 
@@ -62,7 +63,7 @@ ci-layout: ci-flow
 ci:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory cases-check
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff ci-layout
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target ci-signoff ci-layout
 
 # Lane through placement, then its checks, in this order
 .PHONY: ci-flow
@@ -245,3 +246,32 @@ check-place-top:
 check-floorplan-top:
 	$(TOP_RUN)=$(CHECKS)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_LEVEL=dru CHECK_DB=$(TOP_RESULTS)/3_place.odb
+
+# ============================================================================
+# Own checks on the netlists
+# ============================================================================
+
+-include checks/checks.mk
+
+# ============================================================================
+# Layout pictures of the placed lane and top
+# ============================================================================
+
+# The pictures read the placed databases as they are and never start the flow
+PICTURE_WORK = $(CURDIR)/build/pictures
+PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+define picture
+PICTURE_DB=$(2) PICTURE_DEF=$(PICTURE_WORK)/$(1).def \
+  openroad -exit -no_init -threads $(NUM_CORES) $(CHECKS)/layout_picture.tcl
+klayout -zz -r $(CHECKS)/layout_picture.py -rd def_file=$(PICTURE_WORK)/$(1).def \
+  -rd lef_files="$(3)" -rd out_file=runs/img/$(1)_place.png
+endef
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(PICTURE_WORK) runs/img
+	$(call picture,dru_lane,$(LANE_RESULTS)/3_place.odb,$(PICTURE_LEFS))
+	$(call picture,dru,$(TOP_RESULTS)/3_place.odb,$(PICTURE_LEFS) $(LANE_RESULTS)/dru_lane.lef)
