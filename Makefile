@@ -58,6 +58,8 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-place-top
 	$(MAKE) --no-print-directory check-floorplan-top
 	signoff run signoff/dru.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/early_dru
+	$(MAKE) --no-print-directory check-bist-isolation check-reset-x
+	$(MAKE) --no-print-directory check-bist-isolation-selftest check-reset-x-selftest
 
 .PHONY: ci
 ci:
