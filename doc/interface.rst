@@ -243,9 +243,13 @@ A second request of a type that is still queued is merged with it.
 A BIST_START is accepted when no test is running. From the cycle after its
 header, every pixel word on every stripe is dropped until a frame is admitted
 at a boundary after the test. The frame in progress is therefore cut, and its
-remaining result words do not leave. The test runs March C- on all 20 macros
-in parallel and sends a BIST packet. The BIST packet's header leaves within
-6,000 cycles of the BIST_START header. A BIST_START during a test is ignored.
+remaining result words do not leave. A frame is in progress once stripe 0's
+frame start of it has arrived. A frame admitted at a boundary whose stripe-0
+frame start has not arrived yet is dropped whole, and the frame before it is
+still reported when the next admitted frame leaves. The test runs March C- on
+all 20 macros in parallel and sends a BIST packet. The BIST packet's header
+leaves more than 5,120 and at most 6,000 cycles after the BIST_START header.
+A BIST_START during a test is ignored.
 
 6.5 Reset
 ---------
