@@ -41,14 +41,14 @@ unit is built with K = 3. The pixel rate does not depend on K.
 ==  ===============================  ============================
 K   Lane cells, trial synthesis      Lane cells, flow synthesis
 ==  ===============================  ============================
-3   18,083                           see the run record
-5   24,120                           see the run record
+3   18,083                           21,336
+5   24,120                           34,906
 7   28,184                           not run
 ==  ===============================  ============================
 
 The trial synthesis is Yosys with the slow-corner library, flattened, with the
-default ABC script. The run records give the counts of the flow's own
-synthesis. The ports, packets and registers are given in the DRU
+default ABC script. The flow's synthesis maps with ABC's area script and
+keeps its buffers, so it counts more cells (run records 01 and 02). The ports, packets and registers are given in the DRU
 Interface Specification, which this document does not repeat.
 
 2. Function
