@@ -143,3 +143,73 @@ check-scan-shift-selftest:
 	done
 	test $$(grep -c "^ERROR: chain" $(CHECK_OUT)/scan_shift/selftest.log) -eq 4
 	@echo "SELFTEST PASS: scan_shift rejects the broken chain 1 of every lane"
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top and the four lanes
+# ----------------------------------------------------------------------------
+
+# The top's final netlist and SPEF are taken once they exist, else the placed
+# top without parasitics. Sign-off's own extraction is given per corner, for
+# example LANE_SPEF_SLOW=build/so_lane/parasitics/slow.spef, and the flow's
+# SPEF stands in for both corners where it is not.
+
+FLAT_OUT          = $(CHECK_OUT)/flat_timing
+PLACED_TOP_DB     ?= $(TOP_RESULTS)/3_place.odb
+PLACED_TOP        ?= $(FLAT_OUT)/dru_3_place.v
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST  ?= $(or $(wildcard $(TOP_RESULTS)/6_final.v),$(PLACED_TOP))
+FLAT_LANE_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+FLAT_TOP_SPEF     ?= $(wildcard $(TOP_RESULTS)/6_final.spef)
+LANE_SPEF_SLOW    ?=
+LANE_SPEF_FAST    ?=
+TOP_SPEF_SLOW     ?=
+TOP_SPEF_FAST     ?=
+
+FLAT_RUN = $(CHECK_PY)/flat_timing.py run \
+  --lane-netlist $(FLAT_LANE_NETLIST) --top-netlist $(FLAT_TOP_NETLIST) \
+  --lane-spef $(FLAT_LANE_SPEF) $(if $(FLAT_TOP_SPEF),--top-spef $(FLAT_TOP_SPEF)) \
+  $(if $(LANE_SPEF_SLOW),--lane-spef-slow $(LANE_SPEF_SLOW)) \
+  $(if $(LANE_SPEF_FAST),--lane-spef-fast $(LANE_SPEF_FAST)) \
+  $(if $(TOP_SPEF_SLOW),--top-spef-slow $(TOP_SPEF_SLOW)) \
+  $(if $(TOP_SPEF_FAST),--top-spef-fast $(TOP_SPEF_FAST)) \
+  $(if $(filter $(PLACED_TOP),$(FLAT_TOP_NETLIST)),--estimate "top: placed netlist without a clock tree") \
+  --constraints $(CURDIR)/constraints --jobs 4
+
+$(PLACED_TOP): $(PLACED_TOP_DB)
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@.part timeout 600 openroad -exit -no_init -threads 4 \
+	  $(CURDIR)/checks/write_netlist.tcl > $@.log 2>&1
+	mv $@.part $@
+
+.PHONY: check-flat-timing
+check-flat-timing: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
+	mkdir -p $(FLAT_OUT)
+	$(FLAT_RUN) --out $(FLAT_OUT) | tee $(FLAT_OUT)/check.log
+
+# The check must stop on a missing SPEF before any session, and on a copy of
+# the functional SDC with the period cut by 4 ns it must fail with setup
+# exactly 4 ns worse and hold unchanged
+FLAT_SELFTEST = $(FLAT_OUT)/selftest
+FLAT_CUT_SDC  = $(FLAT_SELFTEST)/dru_func_cut.sdc
+
+.PHONY: check-flat-timing-selftest
+check-flat-timing-selftest: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
+	mkdir -p $(FLAT_SELFTEST)
+	if $(FLAT_RUN) --lane-spef-slow $(FLAT_SELFTEST)/absent.spef --out $(FLAT_SELFTEST)/missing \
+	     > $(FLAT_SELFTEST)/missing.log 2>&1; then \
+	  echo "SELFTEST FAIL: flat_timing passed without the lane SPEF"; exit 1; \
+	fi
+	cat $(FLAT_SELFTEST)/missing.log
+	grep -q "^ERROR: missing file $(FLAT_SELFTEST)/absent.spef" $(FLAT_SELFTEST)/missing.log
+	test ! -e $(FLAT_SELFTEST)/missing/func_slow
+	sed 's/^set period  *8\.474$$/set period        4.474/' constraints/dru_func.sdc > $(FLAT_CUT_SDC)
+	grep -q "^set period        4.474$$" $(FLAT_CUT_SDC)
+	$(FLAT_RUN) --modes func --corners slow --out $(FLAT_SELFTEST)/reference \
+	  > $(FLAT_SELFTEST)/reference.log 2>&1; test $$? -le 1
+	$(FLAT_RUN) --modes func --corners slow --sdc func=$(FLAT_CUT_SDC) --out $(FLAT_SELFTEST)/cut \
+	  > $(FLAT_SELFTEST)/cut.log 2>&1; test $$? -eq 1
+	tail -4 $(FLAT_SELFTEST)/cut.log
+	grep -q "^ERROR: func slow setup WNS " $(FLAT_SELFTEST)/cut.log
+	grep -q "^FAIL flat_timing$$" $(FLAT_SELFTEST)/cut.log
+	$(CHECK_PY)/flat_timing.py compare $(FLAT_SELFTEST)/reference $(FLAT_SELFTEST)/cut --setup-shift 4.0
+	@echo "SELFTEST PASS: flat_timing stops on a missing SPEF and fails the cut period by exactly 4 ns"

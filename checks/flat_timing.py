@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py : flat STA of both levels, every mode and corner
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+
+MODES   = ("func", "bist", "shift")
+CORNERS = ("slow", "fast")
+SCRIPT  = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+TIMEOUT = 3600
+
+PASS_CODE  = 0
+FAIL_CODE  = 1
+ERROR_CODE = 2
+
+COLUMNS = (
+    ("setup_wns",   "setup WNS"),
+    ("setup_tns",   "setup TNS"),
+    ("hold_wns",    "hold WNS"),
+    ("hold_tns",    "hold THS"),
+    ("cross_setup", "cross setup"),
+    ("cross_hold",  "cross hold"),
+)
+SLACKS = ("setup_wns", "hold_wns", "cross_setup", "cross_hold")
+
+
+class CheckError(Exception):
+    pass
+
+
+def liberty_files(corner):
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
+    sram     = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
+    macro    = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    names = {
+        "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", f"{macro}_slow_1p08V_125C.lib"),
+        "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", f"{macro}_fast_1p32V_m55C.lib"),
+    }[corner]
+    return [os.path.join(platform, names[0]), os.path.join(sram, names[1])]
+
+
+# ----------------------------------------------------------------------------
+# Inputs of each session
+# ----------------------------------------------------------------------------
+
+def parasitics(args, level, corner):
+    """The SPEF of one level at one corner, and a note when it is an estimate."""
+    by_corner = getattr(args, f"{level}_spef_{corner}")
+    if by_corner:
+        return by_corner, None
+    flow = getattr(args, f"{level}_spef")
+    if flow:
+        return flow, f"{level}: the flow's SPEF, not extracted for the {corner} corner"
+    return "", f"{level}: no parasitics"
+
+
+def sessions(args):
+    sdc_override = dict(item.split("=", 1) for item in args.sdc)
+    plan = []
+    for mode in args.modes:
+        for corner in args.corners:
+            lane_spef, lane_note = parasitics(args, "lane", corner)
+            top_spef,  top_note  = parasitics(args, "top", corner)
+            if not lane_spef:
+                raise CheckError(f"no lane SPEF for the {corner} corner")
+            plan.append({
+                "mode":     mode,
+                "corner":   corner,
+                "sdc":      sdc_override.get(mode, os.path.join(args.constraints, f"dru_{mode}.sdc")),
+                "liberty":  liberty_files(corner),
+                "lane_spef": lane_spef,
+                "top_spef": top_spef,
+                "notes":    [note for note in (lane_note, top_note) if note],
+                "reports":  os.path.join(args.out, f"{mode}_{corner}"),
+            })
+    return plan
+
+
+def missing_files(args, plan):
+    needed = {args.lane_netlist, args.top_netlist}
+    for session in plan:
+        needed.update([session["sdc"], session["lane_spef"], *session["liberty"]])
+        if session["top_spef"]:
+            needed.add(session["top_spef"])
+    return sorted(path for path in needed if not os.path.isfile(path))
+
+
+# ----------------------------------------------------------------------------
+# One STA session
+# ----------------------------------------------------------------------------
+
+def run_session(args, session):
+    os.makedirs(session["reports"], exist_ok=True)
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_MODE":         session["mode"],
+        "FLAT_SDC":          os.path.abspath(session["sdc"]),
+        "FLAT_LIBERTY":      " ".join(session["liberty"]),
+        "FLAT_LANE_NETLIST": os.path.abspath(args.lane_netlist),
+        "FLAT_TOP_NETLIST":  os.path.abspath(args.top_netlist),
+        "FLAT_LANE_SPEF":    os.path.abspath(session["lane_spef"]),
+        "FLAT_TOP_SPEF":     os.path.abspath(session["top_spef"]) if session["top_spef"] else "",
+        "FLAT_REPORTS":      os.path.abspath(session["reports"]),
+    })
+    command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", SCRIPT]
+    log_path = os.path.join(session["reports"], "session.log")
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=TIMEOUT)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+    with open(log_path) as log:
+        text = log.read()
+    if status != 0:
+        raise CheckError(f"{session['mode']} {session['corner']}: sta exited with {status}, see {log_path}")
+    if f"flat_timing: {session['mode']} done" not in text:
+        raise CheckError(f"{session['mode']} {session['corner']}: sta stopped early, see {log_path}")
+    errors = re.findall(r"^Error.*$", text, re.MULTILINE)
+    if errors:
+        raise CheckError(f"{session['mode']} {session['corner']}: {errors[0]}")
+    return parse_reports(session)
+
+
+# ----------------------------------------------------------------------------
+# Report parsing
+# ----------------------------------------------------------------------------
+
+def read_report(session, name):
+    path = os.path.join(session["reports"], name)
+    if not os.path.isfile(path):
+        raise CheckError(f"{session['mode']} {session['corner']}: {name} was not written")
+    with open(path) as report:
+        return report.read()
+
+
+def number(session, text, pattern, what):
+    match = re.search(pattern, text, re.MULTILINE)
+    if not match:
+        raise CheckError(f"{session['mode']} {session['corner']}: {what} not found in the report")
+    return float(match.group(1))
+
+
+def path_slacks(session, name):
+    text   = read_report(session, name)
+    slacks = [float(value) for value in re.findall(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)",
+                                                   text, re.MULTILINE)]
+    starts = len(re.findall(r"^Startpoint:", text, re.MULTILINE))
+    if not slacks or len(slacks) != starts:
+        raise CheckError(f"{session['mode']} {session['corner']}: {name} holds {starts} paths "
+                         f"and {len(slacks)} slacks")
+    return min(slacks), len(slacks)
+
+
+def parse_reports(session):
+    summary = read_report(session, "summary.rpt")
+    figures = {
+        "setup_wns": number(session, summary, r"^worst slack max (\S+)", "worst setup slack"),
+        "hold_wns":  number(session, summary, r"^worst slack min (\S+)", "worst hold slack"),
+        "setup_tns": number(session, summary, r"^tns max (\S+)", "setup TNS"),
+        "hold_tns":  number(session, summary, r"^tns min (\S+)", "hold TNS"),
+    }
+    figures["cross_setup"], figures["cross_setup_paths"] = path_slacks(session, "cross_setup.rpt")
+    figures["cross_hold"],  figures["cross_hold_paths"]  = path_slacks(session, "cross_hold.rpt")
+    for name in ("setup.rpt", "hold.rpt"):
+        path_slacks(session, name)
+
+    bist = re.search(r"^(bist_enable: .*)$", summary, re.MULTILINE)
+    if not bist:
+        raise CheckError(f"{session['mode']} {session['corner']}: BIST enable line missing")
+    reference = re.search(r"^port reference: clk,(\S+)", summary, re.MULTILINE)
+
+    annotation  = read_report(session, "annotation.rpt")
+    unannotated = re.search(r"^Found (\d+) unannotated drivers", annotation, re.MULTILINE)
+    partial     = re.search(r"^Found (\d+) partially unannotated drivers", annotation, re.MULTILINE)
+    electrical  = read_report(session, "electrical.rpt")
+
+    figures.update({
+        "mode":        session["mode"],
+        "corner":      session["corner"],
+        "sdc":         session["sdc"],
+        "lane_spef":   session["lane_spef"],
+        "top_spef":    session["top_spef"],
+        "notes":       session["notes"],
+        "bist":        bist.group(1),
+        "reference":   reference.group(1) if reference else "ideal clock",
+        "unannotated": int(unannotated.group(1)) if unannotated else 0,
+        "partial":     int(partial.group(1)) if partial else 0,
+        "electrical":  electrical.count("(VIOLATED)"),
+    })
+    return figures
+
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+def table(results):
+    header = f"{'mode':<6} {'corner':<6}" + "".join(f" {title:>12}" for _, title in COLUMNS)
+    lines  = [header, "-" * len(header)]
+    for figures in results:
+        lines.append(f"{figures['mode']:<6} {figures['corner']:<6}"
+                     + "".join(f" {figures[key]:>12.3f}" for key, _ in COLUMNS))
+    return lines
+
+
+def write_summary(args, results, failures):
+    lines = ["Flat timing of dru with four dru_lane netlists, slacks in ns", ""]
+    lines += table(results)
+    lines += ["", f"lane netlist: {args.lane_netlist}", f"top netlist:  {args.top_netlist}"]
+    lines += [f"ESTIMATE, {note}" for note in args.estimate]
+    for figures in results:
+        tag = f"{figures['mode']} {figures['corner']}"
+        lines.append(f"{tag}: lane SPEF {figures['lane_spef']}, top SPEF {figures['top_spef'] or 'none'}")
+        lines.append(f"{tag}: {figures['bist']}, ports against {figures['reference']}")
+        lines.append(f"{tag}: {figures['unannotated']} unannotated and {figures['partial']} partly "
+                     f"annotated drivers, {figures['electrical']} slew, capacitance and fanout "
+                     f"violators (not judged here)")
+        for note in figures["notes"]:
+            lines.append(f"{tag}: ESTIMATE, {note}")
+    lines.append("")
+    for failure in failures:
+        lines.append(failure)
+    lines.append("FAIL flat_timing" if failures else "PASS flat_timing")
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(args.out, "summary.txt"), "w") as summary:
+        summary.write(text)
+    with open(os.path.join(args.out, "summary.json"), "w") as summary:
+        json.dump(results, summary, indent=1)
+    print(text, end="")
+
+
+def run(args):
+    os.makedirs(args.out, exist_ok=True)
+    plan    = sessions(args)
+    missing = missing_files(args, plan)
+    for path in missing:
+        print(f"ERROR: missing file {path}")
+    if missing:
+        print("FAIL flat_timing: input files missing, no session started")
+        return ERROR_CODE
+
+    results = {}
+    errors  = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = {pool.submit(run_session, args, session): session for session in plan}
+        for job in concurrent.futures.as_completed(jobs):
+            session = jobs[job]
+            try:
+                results[(session["mode"], session["corner"])] = job.result()
+            except CheckError as error:
+                errors.append(f"ERROR: {error}")
+    if errors:
+        for error in errors:
+            print(error)
+        print(f"FAIL flat_timing: {len(errors)} of {len(plan)} sessions failed")
+        return ERROR_CODE
+
+    ordered  = [results[(session["mode"], session["corner"])] for session in plan]
+    failures = []
+    for figures in ordered:
+        for key in SLACKS:
+            if figures[key] < 0:
+                title = dict(COLUMNS)[key]
+                failures.append(f"ERROR: {figures['mode']} {figures['corner']} {title} {figures[key]:.3f} ns")
+    write_summary(args, ordered, failures)
+    return FAIL_CODE if failures else PASS_CODE
+
+
+# ----------------------------------------------------------------------------
+# Comparison of two runs, for the selftest
+# ----------------------------------------------------------------------------
+
+def compare(args):
+    def load(folder):
+        with open(os.path.join(folder, "summary.json")) as summary:
+            return {(figures["mode"], figures["corner"]): figures for figures in json.load(summary)}
+
+    reference = load(args.reference)
+    changed   = load(args.changed)
+    status    = PASS_CODE
+    for key, figures in changed.items():
+        if key not in reference:
+            print(f"ERROR: {' '.join(key)} missing from the reference run")
+            status = FAIL_CODE
+            continue
+        shift = reference[key]["setup_wns"] - figures["setup_wns"]
+        hold  = reference[key]["hold_wns"] - figures["hold_wns"]
+        print(f"{' '.join(key)}: setup WNS moved by {shift:.3f} ns, hold WNS by {hold:.3f} ns")
+        if abs(shift - args.setup_shift) > 0.002 or abs(hold) > 0.002:
+            print(f"ERROR: {' '.join(key)}: expected a setup shift of {args.setup_shift:.3f} ns "
+                  f"and no hold change")
+            status = FAIL_CODE
+    if not changed:
+        print("ERROR: the changed run holds no session")
+        status = FAIL_CODE
+    return status
+
+
+def main():
+    parser  = argparse.ArgumentParser(description=__doc__)
+    command = parser.add_subparsers(dest="command", required=True)
+
+    flat = command.add_parser("run")
+    flat.add_argument("--lane-netlist", required=True)
+    flat.add_argument("--top-netlist", required=True)
+    for level in ("lane", "top"):
+        flat.add_argument(f"--{level}-spef", default="")
+        for corner in CORNERS:
+            flat.add_argument(f"--{level}-spef-{corner}", default="")
+    flat.add_argument("--constraints", default="constraints")
+    flat.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
+    flat.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    flat.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    flat.add_argument("--estimate", action="append", default=[], metavar="NOTE")
+    flat.add_argument("--jobs", type=int, default=4)
+    flat.add_argument("--out", required=True)
+
+    check = command.add_parser("compare")
+    check.add_argument("reference")
+    check.add_argument("changed")
+    check.add_argument("--setup-shift", type=float, required=True)
+
+    args = parser.parse_args()
+    try:
+        return run(args) if args.command == "run" else compare(args)
+    except CheckError as error:
+        print(f"ERROR: {error}")
+        print("FAIL flat_timing")
+        return ERROR_CODE
+
+
+if __name__ == "__main__":
+    sys.exit(main())

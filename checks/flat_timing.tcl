@@ -1,0 +1,133 @@
+# ============================================================================
+# flat_timing.tcl : flat STA of top and lanes, one mode and corner
+# ============================================================================
+
+set mode    $::env(FLAT_MODE)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Libraries and netlists
+# ----------------------------------------------------------------------------
+
+foreach liberty $::env(FLAT_LIBERTY) {
+  read_liberty $liberty
+}
+
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design dru
+
+set lanes [get_cells * -filter "ref_name == dru_lane"]
+if {[llength $lanes] == 0} {
+  error "no dru_lane instance in the top netlist"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The lanes' BIST enable registers are found before the SDC is read, because
+# the fan-out search stops at pins that case analysis has made constant
+set bist_ports     [get_pins -of_objects $lanes -filter "name == bist_enable"]
+set lane_registers [get_fanout -from $bist_ports -flat -endpoints_only]
+
+# at_mean_arrival in the SDC propagates the clock once the tree is built
+set ::clock_tree_built 1
+
+sta::redirect_string_begin
+set sdc_status [catch {read_sdc $::env(FLAT_SDC)} sdc_error]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$sdc_status} {
+  error "read_sdc: $sdc_error"
+}
+if {[regexp -line {^Warning.*$} $sdc_log warning]} {
+  error "the SDC does not apply to the flat netlist: $warning"
+}
+
+set_propagated_clock [get_clocks clk]
+
+# A load set by the SDC is timed wrongly until the SPEF is read again, and
+# only the top's nets carry port loads
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# BIST enable across the lane boundary
+# ----------------------------------------------------------------------------
+
+# The SDC finds the controller's enable register by fan-in from the lanes'
+# bist_enable pins, which are hierarchical here. The value must arrive at
+# every lane's own enable register. Where it does not, the register is found
+# again by fan-in from those leaf pins and set here.
+proc lane_values {pins} {
+  lmap pin $pins {sta::pin_sim_logic_value $pin}
+}
+
+set bist_value [dict get {func 0 bist 1 shift X} $mode]
+set bist_note  "bist_enable: no case analysis in mode $mode"
+if {$bist_value ne "X"} {
+  if {[llength $lane_registers] != [llength $lanes]} {
+    error "bist_enable reaches [llength $lane_registers] registers in [llength $lanes] lanes"
+  }
+  set values [lsort -unique [lane_values $lane_registers]]
+  set how    "SDC"
+  if {$values ne $bist_value} {
+    set sources [get_fanin -to $lane_registers -flat -only_cells -startpoints_only]
+    set_case_analysis $bist_value [get_pins -of_objects $sources -filter "lib_pin_name == Q"]
+    set values [lsort -unique [lane_values $lane_registers]]
+    set how    "fan-in from the lane registers"
+  }
+  if {$values ne $bist_value} {
+    error "bist_enable is $values at the lane registers, expected $bist_value"
+  }
+  set bist_note "bist_enable: $bist_value at [llength $lane_registers] lane registers, set by $how"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set format {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
+set boundary [get_pins -of_objects $lanes]
+
+set summary [open $reports/summary.rpt w]
+puts $summary $bist_note
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  puts $summary "port reference: $name"
+}
+close $summary
+
+report_worst_slack -max -digits 3           >> $reports/summary.rpt
+report_worst_slack -min -digits 3           >> $reports/summary.rpt
+report_tns -max -digits 3                   >> $reports/summary.rpt
+report_tns -min -digits 3                   >> $reports/summary.rpt
+
+report_checks -path_delay max {*}$format     > $reports/setup.rpt
+report_checks -path_delay min {*}$format     > $reports/hold.rpt
+
+report_checks -path_delay max -through $boundary -group_path_count 10 {*}$format \
+  > $reports/cross_setup.rpt
+report_checks -path_delay min -through $boundary -group_path_count 10 {*}$format \
+  > $reports/cross_hold.rpt
+
+report_check_types -max_delay -min_delay -recovery -removal -min_pulse_width \
+  -violators -format slack_only                   > $reports/violators.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/electrical.rpt
+report_parasitic_annotation                       > $reports/annotation.rpt
+
+puts "flat_timing: $mode done"
