@@ -168,18 +168,59 @@ check-floorplan-selftest:
 	@echo "SELFTEST PASS: the floorplan check rejects u_hist1 in MX"
 
 # ----------------------------------------------------------------------------
-# Early views of the placed lane for the top
+# Clock tree, routing and GDS (not part of ci-flow)
 # ----------------------------------------------------------------------------
+
+# Each stage starts from the results of the one before, so a changed setting
+# goes through place-lane first. The tree is always rebuilt, and the stages
+# after it follow by date.
+
+.PHONY: cts-lane
+cts-lane:
+	$(LANE_ORFS) clean_cts cts
+	$(MAKE) --no-print-directory LEVEL_RUN='$(LANE_RUN)' STAGE=4_cts stage-timing
+
+.PHONY: grt-lane
+grt-lane:
+	$(LANE_ORFS) grt
+	$(MAKE) --no-print-directory LEVEL_RUN='$(LANE_RUN)' STAGE=5_1_grt stage-timing
+
+.PHONY: route-lane
+route-lane:
+	$(LANE_ORFS) route
+
+.PHONY: finish-lane
+finish-lane:
+	$(LANE_ORFS) finish
+	$(MAKE) --no-print-directory LEVEL_RUN='$(LANE_RUN)' STAGE=6_final stage-timing
+
+# Setup at the slow corner and hold at both, one corner a session
+.PHONY: stage-timing
+stage-timing:
+	$(foreach corner,slow fast,$(LEVEL_RUN)=$(CHECKS)/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_timing_$(corner) TIMING_STAGE=$(STAGE) \
+	  TIMING_CORNER=$(corner) TIMING_TARGET=0.0 &&) true
+
+# ----------------------------------------------------------------------------
+# Views of the lane for the top
+# ----------------------------------------------------------------------------
+
+# Early views come from the placed lane, final views from the routed one
 
 LANE_CORNERS  = slow typ fast
 LANE_ABSTRACT = $(LANE_RESULTS)/dru_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/dru_lane_%.lib)
 
 $(LANE_ABSTRACT) &: $(LANE_RESULTS)/3_place.odb $(SRC)/flow/lib/abstract.tcl
 	$(foreach corner,$(LANE_CORNERS),$(LANE_RUN)=$(SRC)/flow/lib/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) &&) true
+	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_STAGE=3_place &&) true
 
 .PHONY: abstract-lane
 abstract-lane: $(LANE_ABSTRACT)
+
+.PHONY: views-lane
+views-lane:
+	$(foreach corner,$(LANE_CORNERS),$(LANE_RUN)=$(SRC)/flow/lib/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_final_$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_STAGE=6_final &&) true
 
 # ============================================================================
 # Unit top level (dru), with the lanes as blocks
@@ -227,6 +268,31 @@ place-top: floorplan-top
 	$(TOP_ORFS) place
 	$(TOP_RUN)=$(CHECKS)/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_STAGE=3_place TIMING_TARGET=0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS of the unit, on the lane's final views
+# ----------------------------------------------------------------------------
+
+# As for the lane, each stage starts from the results of the one before
+
+.PHONY: cts-top
+cts-top:
+	$(TOP_ORFS) clean_cts cts
+	$(MAKE) --no-print-directory LEVEL_RUN='$(TOP_RUN)' STAGE=4_cts stage-timing
+
+.PHONY: grt-top
+grt-top:
+	$(TOP_ORFS) grt
+	$(MAKE) --no-print-directory LEVEL_RUN='$(TOP_RUN)' STAGE=5_1_grt stage-timing
+
+.PHONY: route-top
+route-top:
+	$(TOP_ORFS) route
+
+.PHONY: finish-top
+finish-top:
+	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory LEVEL_RUN='$(TOP_RUN)' STAGE=6_final stage-timing
 
 # ----------------------------------------------------------------------------
 # Checks on the placed top

@@ -57,3 +57,10 @@ set_false_path -hold -from [get_ports rst_n]
 # test_mode is static in every mode and set by case analysis at sign-off.
 # Left free here it would ask for a reset tree that is fast at 8.474 ns.
 set_false_path -from [get_ports test_mode]
+
+# scan_en changes only between shift and capture, under the tester's 40 ns
+# shift clock. Each lane's pin takes about 3 ns of setup for its own enable
+# tree, which the functional period cannot hold across the unit, so setup
+# gets four cycles (within the shift period) and hold stays at the same edge.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold  3 -from [get_ports scan_en]

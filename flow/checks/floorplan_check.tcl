@@ -272,5 +272,65 @@ if {!$flops} {
   pass "scan: all $flops flops are scan flops"
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/lib/scan_chains.tcl
+
+# Each chain from scan_in[i] to scan_out[i], every flop on exactly one chain,
+# lengths within 10% of the mean, and no synchronizer first stage last
+set chain_failures $failures
+set on_chain {}
+set lengths  {}
+set hops     0.0
+foreach chain $::plan::scan_chains {
+  lassign [scan_trace $chain] members end
+  lappend lengths [llength $members]
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "scan chain $chain from scan_in\[$chain\] ends at '$end', expected scan_out\[$chain\]"
+  }
+  foreach pattern $::plan::scan_keep_off_last {
+    if {[llength $members] && [string match $pattern [[lindex $members end] getName]]} {
+      fail "scan chain $chain ends on synchronizer stage [[lindex $members end] getName]"
+    }
+  }
+  set previous ""
+  foreach inst $members {
+    lappend on_chain $inst
+    lassign [$inst getLocation] x y
+    if {$previous ne ""} {
+      set hops [expr {$hops + [dbu_to_microns [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]]}]
+    }
+    set previous [list $x $y]
+  }
+}
+set scan_count [llength [scan_flops]]
+set chained    [llength [lsort -unique $on_chain]]
+if {$chained != $scan_count || [llength $on_chain] != $chained} {
+  fail "scan chains hold $chained distinct flops in [llength $on_chain] places, of $scan_count"
+}
+set mean [expr {double($scan_count) / max(1, [llength $::plan::scan_chains])}]
+foreach chain $::plan::scan_chains length $lengths {
+  if {abs($length - $mean) > 0.10 * $mean} {
+    fail [format "scan chain %d has %d flops, more than 10%% from the mean %.1f" $chain $length $mean]
+  }
+}
+
+# Every scan enable pin on the scan_en port, through buffers alone
+set enabled 0
+foreach sink [scan_sinks [[$block findBTerm scan_en] getNet]] {
+  if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SCE"} {
+    incr enabled
+  }
+}
+if {$enabled != $scan_count} {
+  fail "scan enable: $enabled of $scan_count SCE pins on scan_en"
+}
+if {$failures == $chain_failures} {
+  pass [format "scan chains: %d chains of %s flops (mean %.1f), %d SCE pins on scan_en, %.0f um of hops" \
+    [llength $lengths] [join $lengths /] $mean $enabled $hops]
+}
+
 puts "FLOORPLAN CHECKS: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -1,27 +1,54 @@
 # ============================================================================
-# timing_report.tcl : setup paths of a placed level, slow corner
+# timing_report.tcl : setup and hold paths of a level, one corner
 # ============================================================================
 
-# Setup is judged at the slow corner alone, so only its views are read
-set ::env(CORNERS) slow
+# One corner a session, so that each view is read alone
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+set stage  $::env(TIMING_STAGE)
+set ::env(CORNERS) $corner
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
-estimate_parasitics -placement
+load_design $stage.odb $stage.sdc
 
-set report $::env(REPORTS_DIR)/$::env(TIMING_STAGE)_setup_slow.rpt
+# Parasitics as far as the stage has them
+switch -glob $stage {
+  3_* {
+    estimate_parasitics -placement
+  }
+  4_* {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  5_1_* {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  }
+  default {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+
+set report $::env(REPORTS_DIR)/${stage}_timing_$corner.rpt
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $report
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-set worst  [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup  [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold   [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set target $::env(TIMING_TARGET)
 
-puts [format "setup worst slack at slow_1p08V_125C %8.3f ns (target %.3f ns)" $worst $target]
+puts [format "setup worst slack at %s %8.3f ns (target %.3f ns)" $corner $setup $target]
 report_tns -max
+puts [format "hold worst slack at %s %8.3f ns" $corner $hold]
+report_tns -min
 puts "paths: $report"
-if {$worst < $target} {
-  puts "TIMING target missed by [format %.3f [expr {$target - $worst}]] ns"
+if {$setup < $target} {
+  puts "TIMING target missed by [format %.3f [expr {$target - $setup}]] ns"
 } else {
   puts "TIMING target met"
 }

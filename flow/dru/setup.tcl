@@ -62,6 +62,17 @@ namespace eval ::plan {
   variable utilization_region $strip
   variable utilization_range  {0.05 0.70}
   variable signal_top_layer   TopMetal1
+
+  # --------------------------------------------------------------------------
+  # Scan chains
+  # --------------------------------------------------------------------------
+
+  # The unit's own chains by port bit (the lanes' chains pass through bits 4
+  # to 19), the strip pitch in um of the serpentine order, and the
+  # synchronizer first stages that must not end a chain
+  variable scan_chains        {0 1 2 3}
+  variable scan_strip         30.0
+  variable scan_keep_off_last {u_reset_sync.stage1_q*}
 }
 
 # Wrapper, orientation and lower left corner of each lane, in um

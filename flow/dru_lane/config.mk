@@ -63,4 +63,37 @@ export PDN_TCL            = $(PROJECT_ROOT)/flow/dru_lane/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/dru_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Liberty limits every net to a fanout of 8, clock nets too
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# Port budgets follow the built tree, so repair waits for the constraints to
+# be read again in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/dru_lane/clock.tcl
+export CONSTRAINTS_SDC        = $(PROJECT_ROOT)/constraints/dru_lane.sdc
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/lib/route_layers.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing rules beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

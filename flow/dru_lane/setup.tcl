@@ -58,6 +58,16 @@ namespace eval ::plan {
   # Macros and cells over the core
   variable utilization_range {0.45 0.60}
   variable signal_top_layer  Metal5
+
+  # --------------------------------------------------------------------------
+  # Scan chains
+  # --------------------------------------------------------------------------
+
+  # Chains by port bit, the strip pitch in um of the serpentine order, and
+  # the synchronizer first stages that must not end a chain
+  variable scan_chains        {0 1 2 3}
+  variable scan_strip         30.0
+  variable scan_keep_off_last {u_reset.stage_q*}
 }
 
 # Wrapper, orientation and lower left corner of each macro, in um

@@ -1,18 +1,19 @@
 # ============================================================================
-# abstract.tcl : early abstract and timing view of a placed level
+# abstract.tcl : abstract and timing view of a placed or routed level
 # ============================================================================
 
 # One corner a session, because with both loaded the fast view takes the
 # slow corner's clock-to-output
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
 set ::env(CORNERS) $::env(ABSTRACT_CORNER)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The clock port's driving cell would be counted into every arc of the view,
 # so the constraints are read without it
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
-set view_sdc $::env(OBJECTS_DIR)/abstract_$::env(ABSTRACT_CORNER).sdc
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
+set view_sdc $::env(OBJECTS_DIR)/abstract_${stage}_$::env(ABSTRACT_CORNER).sdc
 set target [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
   if {[string match "set_driving_cell*get_ports {clk}*" $line]} continue
@@ -22,8 +23,15 @@ close $source
 close $target
 read_sdc $view_sdc
 
+# The routed level is extracted, the placed one estimated
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string match 6_* $stage]} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

@@ -1,0 +1,37 @@
+.. ============================================================================
+.. runs.rst : implementation runs of both levels
+.. ============================================================================
+
+=====================
+Implementation Runs
+=====================
+
+Each row below is one run of the flow, at the furthest stage that it
+reached. Setup figures are at the slow corner, hold figures the worse of the
+slow and fast corners. Figures before the clock tree use ideal clocks,
+figures at the global route use its parasitics, and final figures the flow's
+own extraction. Sign-off figures are those of Run 07. A dash marks a figure
+that the stage does not give.
+
+=====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
+Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC    Area (um2)  Record
+=====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
+02     lane   placed              +0.080    0.00      --        --        --     --          Run 02
+03     top    placed              +0.093    0.00      --        --        --     --          Run 03
+04     lane   placed, scan        -0.064    -2.15     --        --        --     --          Run 04
+04     lane   clock tree          +0.001    0.00      +0.031    --        --     --          Run 04
+05     lane   GDS, first pass     +0.352    0.00      -0.569    0         0      1,181,673   Run 05
+05     lane   global route        -0.027    -0.96     +0.032    0         --     --          Run 05
+05     lane   GDS, second pass    +0.505    0.00      -0.451    0         0      1,177,468   Run 05
+06     top    placed, scan        +0.015    0.00      --        --        --     --          Run 06
+06     top    clock tree          +0.053    0.00      +0.030    --        --     --          Run 06
+06     top    global route        +0.080    0.00      +0.029    0         --     --          Run 06
+06     top    GDS                 +1.732    0.00      -0.066    0         0      8,706,902   Run 06
+07     lane   sign-off            -2.222    -140.5    -0.241    --        --     --          Run 07
+07     top    sign-off            +0.335    --        +0.040    --        --     --          Run 07
+=====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
+
+The lane's placed utilization was 52.9% in Run 02 and 53.1% with scan in
+Run 04. The DRC column counts the detailed router's markers. The area is the
+flow's design area of the standard cells and macros, the lanes included at
+the top. The sign-off TNS is the sum of the misses that the tool reports.
