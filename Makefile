@@ -335,11 +335,17 @@ define picture
 PICTURE_DB=$(2) PICTURE_DEF=$(PICTURE_WORK)/$(1).def \
   openroad -exit -no_init -threads $(NUM_CORES) $(CHECKS)/layout_picture.tcl
 klayout -zz -r $(CHECKS)/layout_picture.py -rd def_file=$(PICTURE_WORK)/$(1).def \
-  -rd lef_files="$(3)" -rd out_file=runs/img/$(1)_place.png
+  -rd lef_files="$(3)" -rd out_file=runs/img/$(1)_$(4).png
 endef
 
 .PHONY: pictures
 pictures:
 	mkdir -p $(PICTURE_WORK) runs/img
-	$(call picture,dru_lane,$(LANE_RESULTS)/3_place.odb,$(PICTURE_LEFS))
-	$(call picture,dru,$(TOP_RESULTS)/3_place.odb,$(PICTURE_LEFS) $(LANE_RESULTS)/dru_lane.lef)
+	$(call picture,dru_lane,$(LANE_RESULTS)/3_place.odb,$(PICTURE_LEFS),place)
+	$(call picture,dru,$(TOP_RESULTS)/3_place.odb,$(PICTURE_LEFS) $(LANE_RESULTS)/dru_lane.lef,place)
+
+.PHONY: pictures-final
+pictures-final:
+	mkdir -p $(PICTURE_WORK) runs/img
+	$(call picture,dru_lane,$(LANE_RESULTS)/6_final.odb,$(PICTURE_LEFS),final)
+	$(call picture,dru,$(TOP_RESULTS)/6_final.odb,$(PICTURE_LEFS) $(LANE_RESULTS)/dru_lane.lef,final)
