@@ -316,6 +316,29 @@ check-floorplan-top:
 	  CHECK_LEVEL=dru CHECK_DB=$(TOP_RESULTS)/3_place.odb
 
 # ============================================================================
+# Full rebuild and sign-off of every level
+# ============================================================================
+
+# Each stage is its own make call, because ORFS must not run stages side by
+# side. The unit waits for the lane's final views, and its sign-off for the
+# lane's own run, which the check levels reads. Every check runs even after
+# another has failed, and the target fails if any did.
+LEVEL_STAGES = place cts grt route finish
+
+.PHONY: signoff
+signoff:
+	$(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-lane &&) true
+	$(MAKE) --no-print-directory views-lane
+	$(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) true
+	status=0; \
+	signoff run signoff/dru_lane.toml || status=1; \
+	signoff run signoff/dru.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks \
+	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	exit $$status
+
+# ============================================================================
 # Own checks on the netlists
 # ============================================================================
 

@@ -93,6 +93,58 @@ def missing_files(args, plan):
 
 
 # ----------------------------------------------------------------------------
+# Antenna diodes in the SPEF
+# ----------------------------------------------------------------------------
+
+DIODE_CELL = "sg13g2_antennanp"
+DIODE_NODE = 900000000
+
+
+def bridge_diodes(path, copy):
+    """Write a copy of a SPEF whose antenna diode pins are internal nodes of
+    their nets, and return the number of diodes."""
+    # The final netlists leave the diodes out, and read_spef drops every
+    # resistor on an unknown pin, which cuts the RC tree behind each diode
+    nodes = {}
+    net   = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*D_NET"):
+                net = line.split()[1]
+            elif line.startswith("*I ") and DIODE_CELL in line:
+                nodes[line.split()[1]] = f"{net}:{DIODE_NODE + len(nodes) + 1}"
+
+    with open(path) as spef, open(copy, "w") as output:
+        for line in spef:
+            if line.startswith("*I ") and DIODE_CELL in line:
+                continue
+            if ":" in line:
+                words = line.split()
+                if any(word in nodes for word in words):
+                    line = " ".join(nodes.get(word, word) for word in words) + "\n"
+            output.write(line)
+    return len(nodes)
+
+
+def bridge_all(args, plan):
+    """Replace each session's SPEF by its copy with the diodes bridged."""
+    folder = os.path.join(args.out, "parasitics")
+    os.makedirs(folder, exist_ok=True)
+    copies = {}
+    for session in plan:
+        session["diodes"] = {}
+        for key in ("lane_spef", "top_spef"):
+            source = session[key]
+            if not source:
+                continue
+            if source not in copies:
+                copy = os.path.join(folder, f"{len(copies)}_{os.path.basename(source)}")
+                copies[source] = (copy, bridge_diodes(source, copy))
+            session[key], session["diodes"][key] = copies[source]
+            session[f"{key}_source"] = source
+
+
+# ----------------------------------------------------------------------------
 # One STA session
 # ----------------------------------------------------------------------------
 
@@ -187,8 +239,9 @@ def parse_reports(session):
         "mode":        session["mode"],
         "corner":      session["corner"],
         "sdc":         session["sdc"],
-        "lane_spef":   session["lane_spef"],
-        "top_spef":    session["top_spef"],
+        "lane_spef":   session.get("lane_spef_source", session["lane_spef"]),
+        "top_spef":    session.get("top_spef_source", session["top_spef"]),
+        "diodes":      session.get("diodes", {}),
         "notes":       session["notes"],
         "bist":        bist.group(1),
         "reference":   reference.group(1) if reference else "ideal clock",
@@ -220,6 +273,8 @@ def write_summary(args, results, failures):
     for figures in results:
         tag = f"{figures['mode']} {figures['corner']}"
         lines.append(f"{tag}: lane SPEF {figures['lane_spef']}, top SPEF {figures['top_spef'] or 'none'}")
+        lines.append(f"{tag}: antenna diodes bridged, lane {figures['diodes'].get('lane_spef', 0)}, "
+                     f"top {figures['diodes'].get('top_spef', 0)}")
         lines.append(f"{tag}: {figures['bist']}, ports against {figures['reference']}")
         lines.append(f"{tag}: {figures['unannotated']} unannotated and {figures['partial']} partly "
                      f"annotated drivers, {figures['electrical']} slew, capacitance and fanout "
@@ -248,6 +303,7 @@ def run(args):
         print("FAIL flat_timing: input files missing, no session started")
         return ERROR_CODE
 
+    bridge_all(args, plan)
     results = {}
     errors  = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

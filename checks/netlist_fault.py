@@ -138,16 +138,35 @@ def read_stuck(text, module, connectivity, memory, index, value):
     return text, f"D of {flop}, the read-data register of {macro} A_DOUT[{index}], tied to {value}"
 
 
+def next_scan_flop(module, connectivity, net):
+    """The flop whose SCD a net reaches, through buffers and inverters."""
+    # Routed netlists carry hold and port buffers on the chain
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin, _ in connectivity.loads.get(net, []):
+            if instance == "port":
+                continue
+            if pin == "SCD":
+                return instance
+            if connectivity.kind(instance) in ("buffer", "inverter"):
+                cell = connectivity.cells[module.instances[instance].cell]
+                nets.append(connectivity.net(instance, cell.outputs[0]))
+    return None
+
+
 def scan_break(text, module, connectivity, index):
     """One scan data input tied low, in the middle of the chain of a scan_in bit."""
     net   = connectivity.find(module.bits("scan_in")[-1 - index])
     chain = []
     while len(chain) < 100000:
-        loads = [load for load in connectivity.loads.get(net, [])
-                 if load[0] != "port" and load[1] == "SCD"]
-        if not loads:
+        flop = next_scan_flop(module, connectivity, net)
+        if flop is None or flop in chain:
             break
-        flop = loads[0][0]
         chain.append(flop)
         cell = connectivity.cells[module.instances[flop].cell]
         net  = connectivity.net(flop, cell.outputs[0])

@@ -29,6 +29,7 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 06     top    GDS                 +1.732    0.00      -0.066    0         0      8,706,902   Run 06
 07     lane   sign-off            -2.222    -140.5    -0.241    --        --     --          Run 07
 07     top    sign-off            +0.335    --        +0.040    --        --     --          Run 07
+08     lane   GDS, re-timed       -2.222    -140.5    -0.241    --        --     --          Run 08
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 The lane's placed utilization was 52.9% in Run 02 and 53.1% with scan in

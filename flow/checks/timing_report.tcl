@@ -26,6 +26,13 @@ switch -glob $stage {
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # The extraction only reaches the timer through a SPEF, scaled as the
+    # sign-off corners scale the nominal rules
+    set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    adjust_rc -res_factor 1.0 -cc_factor $rc_scale -gndc_factor $rc_scale
+    write_spef $::env(OBJECTS_DIR)/${stage}_$corner.spef
+    read_spef $::env(OBJECTS_DIR)/${stage}_$corner.spef
   }
 }
 

@@ -9,8 +9,6 @@ configuration packets, realigns the lanes, counts invalid and filled pixels,
 returns status packets and runs a March C- BIST over the 20 SRAM macros. It is
 built in IHP SG13G2 at 118 MHz (8.474 ns), with mux-D scan.
 
-![The unit placed with its four lanes](runs/img/dru_place.png)
-
 The specification is doc/specification.rst, with the ports, packets and
 registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst and the test plan in
@@ -19,13 +17,17 @@ doc/verification.rst.
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full
-size and passes the testbench. The lane is placed on its designed floorplan
-and the top is placed with the four lanes as blocks. Clock tree, routing, GDS,
-the full sign-off runs and the project's own netlist checks are the next work.
+size and passes the testbench. Both levels have been taken once through scan
+stitching, clock tree, routing, fill and GDS, and each has had a complete
+`signoff run` in the three modes (runs/07_signoff_full.rst). The lane passes
+DRC, LVS, IR drop, equivalence, crossings and gate simulation, and fails on
+setup and hold slack, slew and capacitance, and one clock pin's slew. Every
+miss stands in signoff/pending with its figure. The figures below come from
+commit 49ccb06 and the runs named.
 
-The targets and the measured results are listed below. The figures come from
-the commit named under each run record, and the bench figures from
-`signoff run signoff/dru.toml --only bench`.
+![The unit routed with its four lanes](runs/img/dru_final.png)
+
+The targets and the measured results are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,20 +35,29 @@ the commit named under each run record, and the bench figures from
 | Latency | at most 16 cycles | 14 cycles | bench, every run |
 | BIST length | at most 6,000 cycles | 5,170 cycles | bench, bist |
 | BIST result per macro | 20 results | 20, single fault and all-macro fault found | bench, bist_fault and bist_all |
-| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,336 at K = 3 | runs/01_kernel_width_trial.rst |
-| Top cells, own logic | 12,000 planned | 3,086 | flow synthesis of dru |
-| Lane setup slack after placement | at least -0.42 ns | +0.080 ns | lane placement |
-| Top setup slack after placement | none yet | +0.093 ns | top placement |
-| Lane utilization | 52% | 52.9% | lane placement |
-| Lane outline | aspect 1 to 1.6 | 1190 x 1810 um, 1.52 | lane floorplan |
-| Unit outline | about 2.5:1 | 4940 x 1980 um, 2.49 | top floorplan |
-| Channels between lanes | at most 40 um | 40 um | top floorplan |
+| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,336 at K = 3 | runs 01 and 02 |
+| Top cells, own logic | 12,000 planned | 3,086 | run 03 |
+| Lane setup slack after placement | at least -0.42 ns | +0.080 ns | run 02 |
+| Lane setup slack, sign-off, slow corner | at least 0 | -2.222 ns | run 07 |
+| Lane hold slack, sign-off | at least 0 | -0.241 ns (slow), -0.146 ns (fast) | run 07 |
+| Lane DRC and LVS | clean | clean | run 07 |
+| Lane static IR drop | 1.5% | 0.06%, fed at its TopMetal1 pins | run 07 |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | +0.335 ns and +0.040 ns | run 07 |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.58% (VDD), 0.54% (VSS), from the run in progress | run 07 |
+| Lane utilization | 52% | 52.9% placed, 55.1% final | runs 02 and 07 |
+| Lane outline | aspect 1 to 1.6 | 1190 x 1810 um, 1.52 | run 02 |
+| Unit outline | about 2.5:1 | 4940 x 1980 um, 2.49 | run 03 |
+| Channels between lanes | at most 40 um | 40 um | run 03 |
+| Scan chains | 4 per level within 10% | lane 4 x 779, top 180/180/179/179 | runs 04 and 06 |
 | Mutants caught, top | 85% and 70% | 100% and 90% | signoff mutants |
-| Mutants caught, lane | 85% and 70% | at least 85% and 70% | signoff mutants |
+| Mutants caught, lane | 85% and 70% | 90% and 70% | signoff mutants |
 | Coverage | 90% lines and branches | 99.2% and 97.4% | signoff coverage |
-| Timing at 118 MHz, every mode, both corners | slack at least 0 | not routed yet | |
-| Static IR drop | 1.5% per level | not run | |
-| Scan chains | 4 per level within 10% | not stitched yet | |
+| Flat timing across both levels | slack at least 0 | fails, estimate on the placed top | checks/flat_timing.py |
+
+The project's own checks are in checks/. On the synthesized netlists the BIST
+isolation, reset and netlist BIST checks pass (the netlist BIST run takes
+5,170 cycles and reports each macro). The scan shift check and the flat
+timing check have not yet been run on the final netlists of both levels.
 
 ## Building and testing
 
@@ -63,11 +74,15 @@ It runs the model tests, checks that the committed test cases are what the
 generator writes, runs `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, takes the lane through global placement with its placement,
 floorplan and supply checks, places the top with the lane's early views, and
-runs `signoff run --early` on both placed databases.
+runs `signoff run --early` on both placed databases, and the BIST isolation
+and reset checks with their selftests.
 
-Other targets: `make cases` regenerates tests/cases, `make place-lane` and
-`make place-top` run the flow through placement, `make pictures` draws the
-layout pictures, and `make check-floorplan` checks the placed lane.
+Other targets: `make cases` regenerates tests/cases. `make place-lane`, then
+`make cts-lane`, `make grt-lane`, `make route-lane`, `make finish-lane` and
+`make views-lane` take the lane to GDS and its views, and the same stages
+with `-top` take the unit. `make checks` runs the own netlist checks,
+`make check-flat-timing` the flat timing, and `make pictures` and
+`make pictures-final` draw the layout pictures.
 
 ## Layout of the repository
 
