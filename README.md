@@ -21,9 +21,12 @@ size and passes the testbench. Both levels have been taken once through scan
 stitching, clock tree, routing, fill and GDS, and each has had a complete
 `signoff run` in the three modes (runs/07_signoff_full.rst). The lane passes
 DRC, LVS, IR drop, equivalence, crossings and gate simulation, and fails on
-setup and hold slack, slew and capacitance, and one clock pin's slew. Every
-miss stands in signoff/pending with its figure. The figures below come from
-commit 49ccb06 and the runs named.
+setup and hold slack, slew and capacitance, and one clock pin's slew. The
+unit passes timing on the lane's views, and fails on slew and capacitance; its
+DRC and the levels check have no verdict yet. Every miss stands in
+signoff/pending with its figure. The flow's own routed timing read pin loads
+alone until run 08 found why, so the misses were not repaired in the flow.
+The figures below come from commit 49ccb06 and the runs named.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
@@ -43,7 +46,7 @@ The targets and the measured results are listed below.
 | Lane DRC and LVS | clean | clean | run 07 |
 | Lane static IR drop | 1.5% | 0.06%, fed at its TopMetal1 pins | run 07 |
 | Unit setup and hold, sign-off, lanes by their views | at least 0 | +0.335 ns and +0.040 ns | run 07 |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.58% (VDD), 0.54% (VSS), from the run in progress | run 07 |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.58% (VDD), 0.54% (VSS), in the unit's second run, whose DRC did not finish | run 07 |
 | Lane utilization | 52% | 52.9% placed, 55.1% final | runs 02 and 07 |
 | Lane outline | aspect 1 to 1.6 | 1190 x 1810 um, 1.52 | run 02 |
 | Unit outline | about 2.5:1 | 4940 x 1980 um, 2.49 | run 03 |
@@ -52,12 +55,12 @@ The targets and the measured results are listed below.
 | Mutants caught, top | 85% and 70% | 100% and 90% | signoff mutants |
 | Mutants caught, lane | 85% and 70% | 90% and 70% | signoff mutants |
 | Coverage | 90% lines and branches | 99.2% and 97.4% | signoff coverage |
-| Flat timing across both levels | slack at least 0 | fails, estimate on the placed top | checks/flat_timing.py |
+| Flat timing across both levels | slack at least 0 | -2.222 ns setup, -0.320 ns hold | run 09 |
 
-The project's own checks are in checks/. On the synthesized netlists the BIST
-isolation, reset and netlist BIST checks pass (the netlist BIST run takes
-5,170 cycles and reports each macro). The scan shift check and the flat
-timing check have not yet been run on the final netlists of both levels.
+The project's own checks are in checks/. On the final netlists of both levels
+(run 09) the BIST isolation, reset, netlist BIST (5,170 cycles, a result per
+macro) and scan shift (all 20 chains) checks pass, and the flat timing check
+fails with the lane's own misses.
 
 ## Building and testing
 
