@@ -148,10 +148,13 @@ check-place:
 	  CHECK_SDC=$(SRC)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
 	exit $$status
 
+# The placed lane by default, the routed one from make signoff
+FLOORPLAN_LANE_DB ?= $(LANE_RESULTS)/3_place.odb
+
 .PHONY: check-floorplan
 check-floorplan:
 	$(LANE_RUN)=$(CHECKS)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_LEVEL=dru_lane CHECK_DB=$(LANE_RESULTS)/3_place.odb
+	  CHECK_LEVEL=dru_lane CHECK_DB=$(FLOORPLAN_LANE_DB)
 
 # The check must fail on a copy with u_hist1 mirrored, for that reason alone
 LANE_FLIPPED = $(LANE_RESULTS)/3_place_flipped.odb
@@ -310,10 +313,12 @@ check-place-top:
 	  CHECK_SDC=$(SRC)/constraints/$(lastword $(subst :, ,$(check))).sdc || status=1;) \
 	exit $$status
 
+FLOORPLAN_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
+
 .PHONY: check-floorplan-top
 check-floorplan-top:
 	$(TOP_RUN)=$(CHECKS)/floorplan_check.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_LEVEL=dru CHECK_DB=$(TOP_RESULTS)/3_place.odb
+	  CHECK_LEVEL=dru CHECK_DB=$(FLOORPLAN_TOP_DB)
 
 # ============================================================================
 # Full rebuild and sign-off of every level
@@ -325,6 +330,10 @@ check-floorplan-top:
 # another has failed, and the target fails if any did.
 LEVEL_STAGES = place cts grt route finish
 
+# Flat timing reads the extraction of each level's own sign-off run
+SIGNOFF_LANE = build/signoff/dru_lane
+SIGNOFF_TOP  = build/signoff/dru
+
 .PHONY: signoff
 signoff:
 	$(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-lane &&) true
@@ -333,9 +342,15 @@ signoff:
 	status=0; \
 	signoff run signoff/dru_lane.toml || status=1; \
 	signoff run signoff/dru.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LANE_DB=$(LANE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory -k checks \
 	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing \
+	  LANE_SPEF_SLOW=$(SIGNOFF_LANE)/parasitics/slow_1p08V_125C.spef \
+	  LANE_SPEF_FAST=$(SIGNOFF_LANE)/parasitics/fast_1p32V_m40C.spef \
+	  TOP_SPEF_SLOW=$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
+	  TOP_SPEF_FAST=$(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
 # ============================================================================

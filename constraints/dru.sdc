@@ -23,9 +23,14 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# No case analysis here. scan_en and the BIST enable stay free so that
-# repair sees the paths of every mode at the functional period, the shift
-# paths' hold included. Sign-off reads the per-mode files.
+# scan_en and the BIST enable stay free so that repair sees the paths of
+# every mode at the functional period, the shift paths' hold included.
+# Sign-off reads the per-mode files.
+
+# test_mode is held for a whole test and set by case analysis in each
+# sign-off mode. The flow builds the functional reset tree, and the shift
+# bypass is timed by sign-off's shift mode at 40 ns.
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -47,20 +52,13 @@ set_input_delay  {*}$outside -min 0.0            [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0            [all_outputs]
 
-# rst_n is asserted asynchronously, and its removal check is dropped because
-# assertion is not timed. It reaches the lanes and the other reset pins only
-# through the shift bypass, so the flow bounds it at the shift period. In
-# function it ends at the synchronizer beside the pin.
+# rst_n is asynchronous to clk and ends at the reset synchronizer beside the
+# pin, a crossing that sign-off checks by its scheme. Its removal check is
+# dropped, and its release is bounded at the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 40.0
 set_false_path -hold -from [get_ports rst_n]
 
-# test_mode is static in every mode and set by case analysis at sign-off.
-# Left free here it would ask for a reset tree that is fast at 8.474 ns.
-set_false_path -from [get_ports test_mode]
-
-# scan_en changes only between shift and capture, under the tester's 40 ns
-# shift clock. Each lane's pin takes about 3 ns of setup for its own enable
-# tree, which the functional period cannot hold across the unit, so setup
-# gets four cycles (within the shift period) and hold stays at the same edge.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold  3 -from [get_ports scan_en]
+# scan_en changes only under the tester's 40 ns shift clock, where sign-off
+# gives it 10 ns of input delay. The flow asks for more: its enable tree
+# must reach every lane within one functional period of the clock edge.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_en]

@@ -18,9 +18,14 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late  -cell_delay -net_delay 1.05
 
-# No case analysis here. scan_en, test_mode and the BIST enables stay free so
-# that repair sees the paths of every mode at the functional period, the
-# shift paths' hold included. Sign-off reads the per-mode files.
+# scan_en and the BIST enables stay free so that repair sees the paths of
+# every mode at the functional period, the shift paths' hold included.
+# Sign-off reads the per-mode files.
+
+# test_mode is held for a whole test and set by case analysis in each
+# sign-off mode. The flow builds the functional reset tree, and the shift
+# bypass is timed by sign-off's shift mode at 40 ns.
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -42,13 +47,5 @@ set_input_delay  {*}$outside -min 0.0          [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0          [all_outputs]
 
-# rst_n is asserted asynchronously, and its removal check is dropped because
-# assertion is not timed. It reaches every reset pin only through the shift
-# bypass, so the flow bounds it at the shift period. In function it ends at
-# the retiming stage beside the pin.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 40.0
-set_false_path -hold -from [get_ports rst_n]
-
-# test_mode is static in every mode and set by case analysis at sign-off.
-# Left free here it would ask for a reset tree that is fast at 8.474 ns.
-set_false_path -from [get_ports test_mode]
+# rst_n is released by the top's synchronizer on clk, so its release into
+# the retiming stage is timed with the port budget like any other input.

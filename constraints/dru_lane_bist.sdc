@@ -51,8 +51,5 @@ set_input_delay  {*}$outside -min 0.0          [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0          [all_outputs]
 
-# rst_n is asserted asynchronously and released by the top's synchronizer.
-# Its release into the retiming stage keeps the port budget as a bound, and
-# its removal check is dropped because assertion is not timed.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is released by the top's synchronizer on clk, so its release into
+# the retiming stage is timed with the port budget like any other input.

@@ -47,8 +47,5 @@ set_input_delay  {*}$outside -min 0.0          [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0          [all_outputs]
 
-# rst_n is asserted asynchronously. In shift it reaches every reset pin
-# through the bypass, and keeps the port budget as a bound there. Its removal
-# check is dropped because assertion is not timed.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
-set_false_path -hold -from [get_ports rst_n]
+# In shift rst_n reaches every reset pin through the bypass, and its release
+# is timed there with the port budget like any other input.

@@ -10,7 +10,7 @@ Each row below is one run of the flow, at the furthest stage that it
 reached. Setup figures are at the slow corner, hold figures the worse of the
 slow and fast corners. Figures before the clock tree use ideal clocks,
 figures at the global route use its parasitics, and final figures the flow's
-own extraction. Sign-off figures are those of Run 07. A dash marks a figure
+own extraction, read through a SPEF from Run 10 on. A dash marks a figure
 that the stage does not give.
 
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
@@ -30,6 +30,11 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 07     lane   sign-off            -2.222    -140.5    -0.241    --        --     --          Run 07
 07     top    sign-off            +0.335    --        +0.040    --        --     --          Run 07
 08     lane   GDS, re-timed       -2.222    -140.5    -0.241    --        --     --          Run 08
+10     lane   placed              -0.085    -2.66     --        --        --     --          Run 10
+10     lane   clock tree          -0.123    -11.73    -0.098    --        --     --          Run 10
+10     lane   global route        -0.125    -5.31     -0.035    0         --     --          Run 10
+10     lane   GDS, extracted      -0.122    -0.24     +0.046    0         0      1,183,319   Run 10
+10     lane   sign-off            +0.022    0.00      +0.046    --        --     --          Run 10
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 The lane's placed utilization was 52.9% in Run 02 and 53.1% with scan in

@@ -17,7 +17,7 @@ model = ["tb/dru_fault_pkg.sv", "tb/sram_macro_model.sv"]
 name   = "dru_lane"
 lef    = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane.lef"
 gds    = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/6_final.gds"
-report = "build/so_lane_full/report.json"
+report = "build/signoff/dru_lane/report.json"
 lib    = { slow = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane_slow.lib", typical = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane_typ.lib", fast = "build/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/dru_lane_fast.lib" }
 
 # The unit is fed at both ends of each TopMetal2 strap, on the west and east

@@ -72,6 +72,11 @@ export PDN_TCL            = $(PROJECT_ROOT)/flow/dru/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# The strip's nets run up to 2.5 mm, where the estimates leave out most of
+# the coupling, so the limits are repaired with margins
+export CAP_MARGIN  = 45
+export SLEW_MARGIN = 45
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/dru/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
 export SKIP_REPORT_METRICS    = 1
@@ -89,7 +94,7 @@ export CTS_BUF_DISTANCE     = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/dru/clock.tcl
 export CONSTRAINTS_SDC        = $(PROJECT_ROOT)/constraints/dru.sdc
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.08
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -98,6 +103,9 @@ export HOLD_SLACK_MARGIN      = 0.03
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/dru/global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
+
+# Last repair on the routed unit's own extraction
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/route_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

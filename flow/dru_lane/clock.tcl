@@ -6,10 +6,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
-# Clock wires are estimated with Metal4's resistance, because the platform's
-# estimate put the register tree at 2.15 ns where the flow's extraction of
-# the routed lane gave 1.35 ns. Sign-off's extraction gives 2.07 ns, so this
-# setting is to be reviewed with the flow's extraction.
+# Clock wires are estimated with Metal4's resistance. On the routed lane this
+# put the register tree 0.08 ns short of the extracted latency, where the
+# platform's clock wire values made it 0.21 ns long.
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
@@ -17,11 +16,13 @@ estimate_parasitics -placement
 # Memory clock branch
 # ----------------------------------------------------------------------------
 
-# The A_DOUT read path into the read data registers binds, so each macro is
-# clocked about 0.5 ns ahead of the register tree. Each memory clock gate
-# drives its macro unbuffered, and is moved up its branch of the tree to the
-# net that comes nearest that target.
-set memory_lead  0.5e-9
+# Each macro is clocked ahead of the register tree. The SRAM needs up to
+# 1.05 ns of hold on its inputs at the slow corner, and a register's
+# clock-to-output gives about 0.35 ns of it, so the lead is 0.8 ns. The same
+# lead gives the A_DOUT read path its wire to the read data registers. Each
+# memory clock gate drives its macro unbuffered, and is moved up its branch
+# of the tree to the net that comes nearest that target.
+set memory_lead  0.8e-9
 set clock_corner slow
 set fanout_limit 8
 
@@ -125,6 +126,76 @@ foreach gate [[ord::get_db_block] getInsts] {
   puts [format "Memory clock gate %s on %s: macro latency %.3f ns, then %.3f ns" $gate_name \
     [$best_net getName] [expr {$macro_arrival * 1e9}] [expr {[::lane_clock_arrival $macro_pin] * 1e9}]]
 }
+
+# ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree leaves a few registers on a branch net whose buffer stands in a
+# channel up to 800 um away, where the clock slew at the register reached
+# 340 ps at sign-off. Each register further than max_branch_reach from its
+# buffer is moved to the nearest leaf net that has room under the fanout
+# limit, which also gives it a leaf's latency.
+set max_branch_reach 150.0
+set block [ord::get_db_block]
+
+proc ::lane_distance {iterm x y} {
+  lassign [$iterm getAvgXY] found ix iy
+  return [expr {(abs($ix - $x) + abs($iy - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend leaf_nets $net
+  }
+}
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match sg13g2_lgcp* [$master getName]]} continue
+    if {[::lane_distance $iterm $driver_x $driver_y] <= $max_branch_reach} continue
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e9
+    foreach leaf $leaf_nets {
+      set sinks 0
+      set leaf_driver ""
+      foreach leaf_iterm [$leaf getITerms] {
+        if {[$leaf_iterm isInputSignal]} {
+          incr sinks
+        } elseif {[$leaf_iterm isOutputSignal]} {
+          set leaf_driver $leaf_iterm
+        }
+      }
+      if {$leaf_driver eq "" || $sinks >= $fanout_limit} continue
+      set distance [::lane_distance $leaf_driver $x $y]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    puts [format "Register %s moved from %s to %s, %.0f um from its buffer" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] $best_distance]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "Registers moved to leaf nets: $moved"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -63,6 +63,11 @@ export PDN_TCL            = $(PROJECT_ROOT)/flow/dru_lane/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# The estimates leave out coupling, which is half the extracted load of the
+# long nets, so the limits are repaired with margins
+export CAP_MARGIN  = 45
+export SLEW_MARGIN = 45
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/dru_lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
 export SKIP_REPORT_METRICS    = 1
@@ -71,17 +76,19 @@ export SKIP_REPORT_METRICS    = 1
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# Liberty limits every net to a fanout of 8, clock nets too
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+# Liberty limits every net to a fanout of 8, clock nets too. The macro
+# branch is built without insertion delay, since the memories must lead the
+# registers (clock.tcl), so the tree's settings are given as arguments.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -distance_between_buffers 100
 
 # Port budgets follow the built tree, so repair waits for the constraints to
 # be read again in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/dru_lane/clock.tcl
 export CONSTRAINTS_SDC        = $(PROJECT_ROOT)/constraints/dru_lane.sdc
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.08
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -90,6 +97,9 @@ export HOLD_SLACK_MARGIN      = 0.03
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/lib/route_layers.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
+
+# Last repair on the routed lane's own extraction
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/route_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing
