@@ -4,7 +4,10 @@
 
 SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
-NUM_CORES    ?= 4
+
+# Placement and routing repeat exactly only at a fixed thread count. The
+# runs from Run 10 on were made with 8.
+NUM_CORES    ?= 8
 
 export TMPDIR       := /tmp
 

@@ -397,6 +397,33 @@ the row store (about 390 um) holds lane_input, median_select, hole_fill,
 lane_output and the row store's collar. Channels A and B (about 200 um) hold
 two slices each with their collars.
 
+7.3 Outline at RTL freeze
+-------------------------
+
+The routed lane of Run 11 holds 1,183,094 um2 of macros and standard cells in
+a core of 1184.16 um by 1803.06 um, which is 55.4%. Repair buffers, the clock
+tree and hold buffers added about three points to the 52.9% of the placed
+lane. The outline at which the same content fills 52% of the core is derived
+below with the core's aspect of 1.52 kept, and the same core margins (5.84 um
+across, 6.94 um up) and unit margins as in section 7.1. The macro column
+(1806.70 um with its halos) still fits the taller lane.
+
+=====================  ================  ==================  ===============
+Quantity               Lane              Unit                Rule
+=====================  ================  ==================  ===============
+core area              2,275,181 um2     --                  content / 0.52
+core width x height    1222.4 x 1861.3   --                  aspect 1.52
+die width              1228.2 um         5093.0 um           40 + 4 lanes +
+                                                             3 x 40 + 20
+die height             1868.2 um         2038.2 um           150 + lane + 20
+die area               2,294,647 um2     10,380,675 um2
+aspect                 1.52              2.50
+=====================  ================  ==================  ===============
+
+The implementation keeps the first estimate of section 7.1 (lane 1190 um by
+1810 um, unit 4940 um by 1980 um), on which every figure of the runs was
+measured. The derived outline is given so that it can join the limits.
+
 8. Power
 ========
 
@@ -430,9 +457,12 @@ port and its register.
 The memory read is the binding path. A_DOUT arrives 6.42 to 6.56 ns after the
 memory clock at the slow corner, which leaves about 1 ns for the wire to the
 read-data register and its setup. The read-data registers are placed at their
-pins, and the memory clock branch is built to arrive about 0.5 ns before the
-register tree. The early branch also helps the memory input hold times, which
-reach 1.05 ns at the slow corner.
+pins, and the memory clock branch is built to arrive about 0.8 ns before the
+register tree. The lead is set by the memory input hold times, which reach
+1.05 ns at the slow corner, of which a launching register's clock-to-output
+covers about 0.35 ns. The tree is built without insertion delay on the
+memory branch, and each memory clock gate is moved up the tree to the branch
+whose latency comes nearest the lead.
 
 10. Sign-off and Own Checks
 ===========================
@@ -459,3 +489,13 @@ floorplan     utilization, aspects, channels, halos, orientations, pin edges
 
 The throughput, latency and BIST length are checked by the testbench, which
 prints FIGURE mpixels_per_s, FIGURE latency_cycles and FIGURE bist_cycles.
+
+11. RTL Freeze
+==============
+
+The RTL is frozen at commit 408387c, which set KERNEL_WIDTH to 3. The files
+under rtl/ have not changed since, and every layout from Run 10 on was built
+from them. The lane closure of Runs 10 and 11 needed no RTL change. From the
+freeze on, a change of the RTL needs a reason from a report, a review or a
+failing test, named in its commit and in the record of the run that follows
+it.

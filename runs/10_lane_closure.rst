@@ -116,15 +116,22 @@ routing (router's own rules)       pass                  fail, Min_Area on Metal
                                                          spacing (3)
 =================================  ====================  ==========================
 
-Equivalence, crossings, gate simulation, IR drop and LVS passed. The three
-setup and hold items of the pending list failed as stale ("nothing fails
-under the pending row").
+DRC (main rules) found two Metal2 width and three Metal2 spacing markers, at
+(98.71, 1405.33), (498.06, 802.63) and (960.87, 1717.57) um, the last where
+the router's own check reports the spacing. Equivalence, crossings, gate
+simulation, IR drop and LVS passed. The setup, hold, slew and capacitance
+rows of the pending list failed as stale ("nothing fails under the pending
+row"). The run ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dru_lane (not signed off): 23 passed; failed: routing, drc, slack, electrical; open: clocks, record; not applicable: frozen, rebuilt, levels, goals, faults
 
 4. What Failed and the Next Fix
 ===============================
 
-The routing rules failed because the repair stage extracted the routed lane
-once more at its end, in the session whose database the route stage writes.
+The routing rules, and most likely the DRC markers, failed because the
+repair stage extracted the routed lane once more at its end, in the session whose database the route stage writes.
 The tool notes it: "no wire has a patch: extract_parasitics drops them". The
 stage now ends after its detailed route, and the final report reads the
 result.

@@ -44,6 +44,9 @@ set used 0.0
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type ne "BLOCK" && ![string match CORE* $type]} continue
+
+  # Filler cells of a routed database only close the rows
+  if {$type eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set x1 [expr {max([dbu_to_microns [$box xMin]], $region_x1)}]
   set y1 [expr {max([dbu_to_microns [$box yMin]], $region_y1)}]
