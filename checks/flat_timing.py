@@ -126,6 +126,222 @@ def bridge_diodes(path, copy):
     return len(nodes)
 
 
+# ----------------------------------------------------------------------------
+# One SPEF across both levels
+# ----------------------------------------------------------------------------
+
+LANE_CELL  = "dru_lane"
+JOIN_NODE  = 800000000
+LANE_NODE  = 100000000
+
+
+def capacitance_unit(path):
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                scale = {"PF": 1.0, "FF": 1e-3}.get(words[2].upper())
+                if scale is None:
+                    raise CheckError(f"{path}: unknown capacitance unit {words[2]}")
+                return float(words[1]) * scale
+            if line.startswith("*D_NET"):
+                break
+    raise CheckError(f"{path}: no *C_UNIT line")
+
+
+def read_nets(path):
+    """Header, name map and the nets of a SPEF, each net as its lines."""
+    header, names, ports, nets = [], {}, [], []
+    section = "header"
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+                continue
+            if line.startswith("*PORTS"):
+                section = "ports"
+                continue
+            if line.startswith("*D_NET"):
+                section = "nets"
+                nets.append([line.split()])
+                continue
+            if section == "header":
+                header.append(line)
+            elif section == "ports":
+                if line.strip():
+                    ports.append(line)
+            elif section == "names":
+                words = line.split()
+                if len(words) == 2 and words[0].startswith("*"):
+                    names[words[0]] = words[1]
+            elif section == "nets":
+                words = line.split()
+                if words and words[0] != "*END":
+                    nets[-1].append(words)
+    return header, names, ports, nets
+
+
+def net_parts(net):
+    """The *CONN, *CAP and *RES lines of one net."""
+    parts = {"*CONN": [], "*CAP": [], "*RES": []}
+    part  = None
+    for words in net[1:]:
+        if words[0] in parts:
+            part = words[0]
+        elif part:
+            parts[part].append(words)
+    return parts
+
+
+def stitch(lane_path, top_path, copy):
+    """Write one SPEF of the top with every lane instance inside it. Each net
+    that crosses a lane pin becomes one net under the top's name, joined at
+    a node where the pin was, and the capacitance unit becomes 1 pF."""
+    # A net that crosses the boundary is one net of the flat netlist, and the
+    # timer reads only the part under its top-level name. Read level by level,
+    # the lane side of every port net and the top side of every lane pin drop
+    # out of the delay calculation.
+    lane_unit = capacitance_unit(lane_path)
+    top_unit  = capacitance_unit(top_path)
+    _, lane_names, _, lane_nets = read_nets(lane_path)
+    top_header, top_names, top_ports, top_nets = read_nets(top_path)
+
+    def expand(names, token):
+        if not token.startswith("*"):
+            return token, None
+        name, _, pin = token.partition(":")
+        return names.get(name, name), (pin if _ else None)
+
+    # Lane port nets, by port
+    lane_net_ids = {net[0][1] for net in lane_nets}
+    port_net     = {}
+    for index, net in enumerate(lane_nets):
+        for words in net_parts(net)["*CONN"]:
+            if words[0] == "*P":
+                port_net[words[1]] = index
+
+    # Lane pins on top nets
+    lanes = set()
+    joins = {}
+    for net in top_nets:
+        top_name = expand(top_names, net[0][1])[0]
+        for words in net_parts(net)["*CONN"]:
+            if words[0] == "*I" and words[-1] == LANE_CELL:
+                instance, pin = expand(top_names, words[1])
+                lanes.add(instance)
+                if (instance, pin) in joins:
+                    raise CheckError(f"{top_path}: lane pin {instance}/{pin} on two nets")
+                joins[(instance, pin)] = (top_name, f"{top_name}:{JOIN_NODE + len(joins) + 1}")
+    if not lanes:
+        raise CheckError(f"{top_path}: no {LANE_CELL} instance on any net")
+
+    # The top name of each lane port net, per instance
+    def merged_name(instance, index):
+        for words in net_parts(lane_nets[index])["*CONN"]:
+            if words[0] == "*P" and (instance, words[1]) in joins:
+                return joins[(instance, words[1])][0]
+        return None
+
+    def lane_node(instance, number, token, owners):
+        if token.startswith("*"):
+            name, pin = expand(lane_names, token)
+            if token.partition(":")[0] in lane_net_ids and pin is not None:
+                owner = owners.get(token.partition(":")[0])
+                if owner:
+                    return f"{owner}:{LANE_NODE * (number + 1) + int(pin)}"
+                return f"{instance}/{name}:{pin}"
+            if pin is None:
+                return f"{instance}/{name}"
+            return f"{instance}/{name}:{pin}"
+        if (instance, token) in joins:
+            return joins[(instance, token)][1]
+        if token not in port_net:
+            raise CheckError(f"{lane_path}: node {token} is neither a port nor mapped")
+        name = expand(lane_names, lane_nets[port_net[token]][0][1])[0]
+        return f"{instance}/{name}:{JOIN_NODE}"
+
+    def lane_lines(instance, number, net, owners):
+        parts = net_parts(net)
+        conns = [["*I", lane_node(instance, number, words[1], owners)] + words[2:]
+                 for words in parts["*CONN"] if words[0] == "*I"]
+        caps  = [[lane_node(instance, number, word, owners) for word in words[1:-1]]
+                 + [float(words[-1]) * lane_unit] for words in parts["*CAP"]]
+        ress  = [[lane_node(instance, number, word, owners) for word in words[1:-1]] + [words[-1]]
+                 for words in parts["*RES"]]
+        return conns, caps, ress
+
+    def top_node(token):
+        name, pin = expand(top_names, token)
+        if pin is not None and (name, pin) in joins:
+            return joins[(name, pin)][1]
+        if not token.startswith("*"):
+            return token
+        return f"{name}:{pin}" if pin is not None else name
+
+    def write_net(output, name, conns, caps, ress):
+        total = sum(cap[-1] for cap in caps if len(cap) == 2)
+        output.write(f"*D_NET {name} {total:.6g}\n*CONN\n")
+        for words in conns:
+            output.write(" ".join(words) + "\n")
+        output.write("*CAP\n")
+        for index, words in enumerate(caps, 1):
+            output.write(f"{index} " + " ".join(words[:-1]) + f" {words[-1]:.6g}\n")
+        output.write("*RES\n")
+        for index, words in enumerate(ress, 1):
+            output.write(f"{index} " + " ".join(words) + "\n")
+        output.write("*END\n\n")
+
+    lanes   = sorted(lanes)
+    owners  = {}
+    for number, instance in enumerate(lanes):
+        owners[instance] = {}
+        for index in set(port_net.values()):
+            name = merged_name(instance, index)
+            if name:
+                owners[instance][lane_nets[index][0][1]] = name
+
+    joined = 0
+    with open(copy, "w") as output:
+        for line in top_header:
+            output.write("*C_UNIT 1 PF\n" if line.startswith("*C_UNIT") else line)
+        output.write("*PORTS\n" + "".join(top_ports) + "\n")
+
+        # Top nets, with the lane side of each boundary net
+        for net in top_nets:
+            name  = expand(top_names, net[0][1])[0]
+            parts = net_parts(net)
+            conns, caps, ress = [], [], []
+            lane_sides = []
+            for words in parts["*CONN"]:
+                if words[0] == "*I" and words[-1] == LANE_CELL:
+                    instance, pin = expand(top_names, words[1])
+                    if pin in port_net:
+                        lane_sides.append((instance, port_net[pin]))
+                    joined += 1
+                    continue
+                node = top_node(words[1])
+                conns.append([words[0], node] + words[2:])
+            caps = [[top_node(word) for word in words[1:-1]] + [float(words[-1]) * top_unit]
+                    for words in parts["*CAP"]]
+            ress = [[top_node(word) for word in words[1:-1]] + [words[-1]] for words in parts["*RES"]]
+            for instance, index in sorted(set(lane_sides)):
+                number = lanes.index(instance)
+                more = lane_lines(instance, number, lane_nets[index], owners[instance])
+                conns += more[0]
+                caps  += more[1]
+                ress  += more[2]
+            write_net(output, name, conns, caps, ress)
+
+        # Lane nets inside each instance
+        for number, instance in enumerate(lanes):
+            for net in lane_nets:
+                if net[0][1] in owners[instance]:
+                    continue
+                name = f"{instance}/{expand(lane_names, net[0][1])[0]}"
+                write_net(output, name, *lane_lines(instance, number, net, owners[instance]))
+    return lanes, joined
+
+
 def bridge_all(args, plan):
     """Replace each session's SPEF by its copy with the diodes bridged."""
     folder = os.path.join(args.out, "parasitics")
@@ -143,6 +359,18 @@ def bridge_all(args, plan):
             session[key], session["diodes"][key] = copies[source]
             session[f"{key}_source"] = source
 
+    # One SPEF of both levels for each pair, where the top has its own
+    stitched = {}
+    for session in plan:
+        session["spef"] = ""
+        if not session["top_spef"]:
+            continue
+        pair = (session["lane_spef"], session["top_spef"])
+        if pair not in stitched:
+            copy = os.path.join(folder, f"flat_{len(stitched)}.spef")
+            stitched[pair] = (copy, *stitch(*pair, copy))
+        session["spef"], session["lanes"], session["joined"] = stitched[pair]
+
 
 # ----------------------------------------------------------------------------
 # One STA session
@@ -159,6 +387,7 @@ def run_session(args, session):
         "FLAT_TOP_NETLIST":  os.path.abspath(args.top_netlist),
         "FLAT_LANE_SPEF":    os.path.abspath(session["lane_spef"]),
         "FLAT_TOP_SPEF":     os.path.abspath(session["top_spef"]) if session["top_spef"] else "",
+        "FLAT_SPEF":         os.path.abspath(session["spef"]) if session["spef"] else "",
         "FLAT_REPORTS":      os.path.abspath(session["reports"]),
     })
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", SCRIPT]
@@ -242,6 +471,7 @@ def parse_reports(session):
         "lane_spef":   session.get("lane_spef_source", session["lane_spef"]),
         "top_spef":    session.get("top_spef_source", session["top_spef"]),
         "diodes":      session.get("diodes", {}),
+        "joined":      session.get("joined", 0),
         "notes":       session["notes"],
         "bist":        bist.group(1),
         "reference":   reference.group(1) if reference else "ideal clock",
@@ -275,6 +505,10 @@ def write_summary(args, results, failures):
         lines.append(f"{tag}: lane SPEF {figures['lane_spef']}, top SPEF {figures['top_spef'] or 'none'}")
         lines.append(f"{tag}: antenna diodes bridged, lane {figures['diodes'].get('lane_spef', 0)}, "
                      f"top {figures['diodes'].get('top_spef', 0)}")
+        lines.append(f"{tag}: one SPEF of both levels, {figures['joined']} lane pins joined "
+                     f"to their top nets" if figures["joined"] else
+                     f"{tag}: ESTIMATE, lane and top SPEF read level by level, "
+                     f"so nets across the lane pins are partly annotated")
         lines.append(f"{tag}: {figures['bist']}, ports against {figures['reference']}")
         lines.append(f"{tag}: {figures['unannotated']} unannotated and {figures['partial']} partly "
                      f"annotated drivers, {figures['electrical']} slew, capacitance and fanout "
@@ -323,6 +557,9 @@ def run(args):
     ordered  = [results[(session["mode"], session["corner"])] for session in plan]
     failures = []
     for figures in ordered:
+        if figures["joined"] and figures["partial"]:
+            failures.append(f"ERROR: {figures['mode']} {figures['corner']} {figures['partial']} drivers "
+                            f"partly annotated in the SPEF of both levels")
         for key in SLACKS:
             if figures[key] < 0:
                 title = dict(COLUMNS)[key]

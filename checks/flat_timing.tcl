@@ -27,11 +27,14 @@ if {[llength $lanes] == 0} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-foreach lane $lanes {
-  read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
-}
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
+# With the top's own SPEF the two levels come as one file, whose nets cross
+# the lane pins. Without it only the lanes are annotated.
+if {$::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
+} else {
+  foreach lane $lanes {
+    read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -61,8 +64,8 @@ set_propagated_clock [get_clocks clk]
 
 # A load set by the SDC is timed wrongly until the SPEF is read again, and
 # only the top's nets carry port loads
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
+if {$::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
 }
 
 # ----------------------------------------------------------------------------
