@@ -333,9 +333,11 @@ down(r1, w0); up(r0). With 512 words that is 5,120 operations, one per cycle
 on all 20 macros at once. The controller drives the bist\_ ports of all four
 lanes through one pipeline register at the top and one in each lane. Each
 bist_collar registers the command again at its memory's pin edge and drives
-only the A_BIST\_ pins, with the background bit on all 64 A_BIST_DIN bits. The
-read data is taken from the functional read-data register one cycle after the
-read and compared with the expected background. A mismatch in any bit sets that
+only the A_BIST\_ pins, with the background bit on all 64 A_BIST_DIN bits.
+Each operation takes one cycle with A_BIST_MEN high and exactly one of
+A_BIST_WEN and A_BIST_REN, and A_BIST_MEN is low in cycles without an
+operation. The read data is taken from the functional read-data register one
+cycle after the read and compared with the expected background. A mismatch in any bit sets that
 memory's sticky fail flag. bist_clear clears the flags at the start of a test.
 The functional A_ADDR, A_DIN, A_BM, A_MEN, A_WEN, A_REN and A_DOUT pins connect
 straight to their registers, with no BIST logic between.

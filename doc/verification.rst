@@ -153,6 +153,13 @@ line start          a line-start result word is on all four output stripes in
 BIST length         every BIST packet's header is on the pins more than 5,120
                     and at most 6,000 cycles after its BIST_START header
 packet stripes      out1_packet to out3_packet are never high
+BIST edges          no macro has A_MEN high while A_BIST_EN is high or in the
+                    cycle before, of or after an A_BIST_EN edge
+BIST operations     while A_BIST_EN is high, every cycle with A_BIST_MEN high
+                    has exactly one of A_BIST_WEN and A_BIST_REN high
+March C-            each test gives every macro the operations of March C- in
+                    order and no others, and every write carries the
+                    background on all 64 A_BIST_DIN bits with A_BIST_BM high
 ==================  ==========================================================
 
 Outputs are sampled once a cycle, at the falling edge of clk. The extra
@@ -160,8 +167,53 @@ sample after the fall of rst_n is needed because the reset is asynchronous,
 so a register that it does not clear is caught before the next edge reloads
 it. The BIST lower bound is the 5,120 operations of March C- on 512 words.
 
+The last three checks are made by the SRAM model (tb/sram_macro_model.sv) on
+its own pins, so they hold on the gate-level netlists as well. They start with
+stim.hex entry 0, once the reset has acted. The model counts every violation in
+dru_fault_pkg, and the testbench adds that count to its errors at the end of
+the run. Because the macro clock is gated, the model places an A_BIST_EN edge
+among the clock cycles by time, taking the period as the shortest gap between
+two macro clock edges. A test that a reset cuts short is not checked for
+length.
+
 The workload run prints FIGURE mpixels_per_s, the refined words of all four
 stripes divided by the cycles from the first input word to the last result
 word, at the period given by +period_ns. Every run prints FIGURE
 latency_cycles. The BIST runs print FIGURE bist_cycles, the cycles from the
 BIST_START header on the pins to the BIST packet's header on the pins.
+
+4. Mutation Results
+===================
+
+``signoff run --only mutants`` draws mutants of the RTL and runs the bench on
+each. With the SRAM model's pin checks, the draw of the lane leaves three
+survivors and the draw of the unit two. None of them changes a value on the
+unit's ports in any run of the bench. They are listed below with what a test
+would need, and they stay open. The first and the fourth were traced with a
+probe in the bench; the reasons given for the other three are inferred from
+the RTL and were not traced.
+
+================================  ===========================================
+Survivor                          What the bench does not reach
+================================  ===========================================
+lane_input.sv:222, bist_hold      the functional memory enables are held low
+stuck at 0                        during a test only against pixels that
+                                  arrive then, and the top drops every pixel
+                                  word from the cycle after BIST_START, so no
+                                  lane sees one. Only a bench of the lane
+                                  alone can drive pix_valid during a test.
+lane_input.sv:179, input_valid_q  the top's input registers are reset in the
+never reset                       same cycle, so the lane register reloads 0
+                                  before its own reset is released
+lane_input.sv:440, arrive_valid_q the center pixel register loads in cycles
+stuck at 1 (center_q)             without an arriving pixel, and no case reads
+                                  it before the next arrival overwrites it
+dru_lane.sv:452, gate_enable[4]   the row store's clock runs in idle cycles,
+stuck at 1                        in which A_MEN and A_BIST_EN are low, so the
+                                  memory does nothing. Only the scan-shift
+                                  closing of the gate is specified.
+status_packer.sv:66, bist_request the pixels-dropped bit is sampled while it
+inverted (bist_dropped_q)         is steady in every BIST case, so a case
+                                  that drops a pixel in the test's last
+                                  cycles is needed
+================================  ===========================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// dru_fault_pkg.sv : stuck-at fault settings for the SRAM model
+// dru_fault_pkg.sv : SRAM model fault settings and pin rule errors
 // ============================================================================
 
 package dru_fault_pkg;
@@ -37,6 +37,21 @@ package dru_fault_pkg;
 
   function automatic bit all_value(int macro);
     return macro[0];
+  endfunction
+
+  // Pin rules, on from the first stimulus cycle
+  localparam int PIN_PRINT_LIMIT = 12;
+
+  bit pin_checks = 1'b0;
+  int pin_errors = 0;
+  int cycle      = 0;
+  int resets     = 0;
+
+  function automatic void pin_error(string text);
+    pin_errors++;
+    if (pin_errors <= PIN_PRINT_LIMIT) begin
+      $display("ERROR: cycle %0d: %s", cycle, text);
+    end
   endfunction
 
 endpackage

@@ -346,6 +346,11 @@ module dru_tb;
       in_confidence[stripe]  = field[12:9];
       in_disparity[stripe]   = field[8:0];
     end
+
+    // The SRAM models do not check the length of a test cut short by a reset
+    if (rst_n && !entry[128]) begin
+      dru_fault_pkg::resets++;
+    end
     rst_n = entry[128];
   endtask
 
@@ -626,6 +631,8 @@ module dru_tb;
     // rst_n change at the falling edge, and outputs are sampled there first.
     for (cycle = -PREROLL; cycle < end_cycle; cycle++) begin
       @(negedge clk);
+      dru_fault_pkg::cycle      = cycle;
+      dru_fault_pkg::pin_checks = cycle >= 0;
       if (cycle > -PREROLL) begin
         check_outputs();
       end
@@ -700,6 +707,14 @@ module dru_tb;
     if (errors > PRINT_LIMIT) begin
       $display("%0d errors, %0d not printed", errors, errors - PRINT_LIMIT);
     end
+
+    // SRAM model pin rules
+    if (dru_fault_pkg::pin_errors > dru_fault_pkg::PIN_PRINT_LIMIT) begin
+      $display("%0d SRAM pin errors, %0d not printed", dru_fault_pkg::pin_errors,
+               dru_fault_pkg::pin_errors - dru_fault_pkg::PIN_PRINT_LIMIT);
+    end
+    errors += dru_fault_pkg::pin_errors;
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
