@@ -189,8 +189,8 @@ BIST_START header on the pins to the BIST packet's header on the pins.
 each. With the SRAM model's pin checks, the draw of the lane leaves three
 survivors and the draw of the unit two. None of them changes a value on the
 unit's ports in any run of the bench. They are listed below with what a test
-would need, and they stay open. The first and the fourth were traced with a
-probe in the bench; the reasons given for the other three are inferred from
+would need, and they stay open. The first was traced with a
+probe in the bench; the reasons given for the other four are inferred from
 the RTL and were not traced.
 
 ================================  ===========================================
