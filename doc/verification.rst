@@ -189,31 +189,35 @@ BIST_START header on the pins to the BIST packet's header on the pins.
 each. With the SRAM model's pin checks, the draw of the lane leaves three
 survivors and the draw of the unit two. None of them changes a value on the
 unit's ports in any run of the bench. They are listed below with what a test
-would need, and they stay open. The first was traced with a
-probe in the bench; the reasons given for the other four are inferred from
-the RTL and were not traced.
+would need, and they stay open. The first and the last were traced with
+trial runs of the bench. The reasons given for the other three are inferred
+from the RTL and were not traced.
 
-================================  ===========================================
-Survivor                          What the bench does not reach
-================================  ===========================================
-lane_input.sv:222, bist_hold      the functional memory enables are held low
-stuck at 0                        during a test only against pixels that
-                                  arrive then, and the top drops every pixel
-                                  word from the cycle after BIST_START, so no
-                                  lane sees one. Only a bench of the lane
-                                  alone can drive pix_valid during a test.
-lane_input.sv:179, input_valid_q  the top's input registers are reset in the
-never reset                       same cycle, so the lane register reloads 0
-                                  before its own reset is released
-lane_input.sv:440, arrive_valid_q the center pixel register loads in cycles
-stuck at 1 (center_q)             without an arriving pixel, and no case reads
-                                  it before the next arrival overwrites it
-dru_lane.sv:452, gate_enable[4]   the row store's clock runs in idle cycles,
-stuck at 1                        in which A_MEN and A_BIST_EN are low, so the
-                                  memory does nothing. Only the scan-shift
-                                  closing of the gate is specified.
-status_packer.sv:66, bist_request the pixels-dropped bit is sampled while it
-inverted (bist_dropped_q)         is steady in every BIST case, so a case
-                                  that drops a pixel in the test's last
-                                  cycles is needed
-================================  ===========================================
+==================================  ===========================================
+Survivor                            What the bench does not reach
+==================================  ===========================================
+lane_input.sv:222, bist_hold        the functional memory enables are held low
+stuck at 0                          during a test only against pixels that
+                                    arrive then, and the top drops every pixel
+                                    word from the cycle after BIST_START, so no
+                                    lane sees one. Only a bench of the lane
+                                    alone can drive pix_valid during a test.
+lane_input.sv:179, input_valid_q    the top's input registers are reset in the
+never reset                         same cycle, so the lane register reloads 0
+                                    before its own reset is released
+lane_input.sv:440, arrive_valid_q   the center pixel register loads in cycles
+stuck at 1 (center_q)               without an arriving pixel, and no case reads
+                                    it before the next arrival overwrites it
+dru_lane.sv:452, gate_enable[4]     the row store's clock runs in idle cycles,
+stuck at 1                          in which A_MEN and A_BIST_EN are low, so the
+                                    memory does nothing. Only the scan-shift
+                                    closing of the gate is specified.
+status_packer.sv:66, bist_request   the BIST header then takes the bit from the
+inverted (bist_dropped_q)           cycle before the request. Only a first
+                                    dropped pixel in the request cycle itself,
+                                    or one just after it while a CONFIG packet
+                                    delays the header, shows the change. Both
+                                    need the exact test length, which the
+                                    interface leaves open, so no case can hold
+                                    for every length allowed.
+==================================  ===========================================
