@@ -402,8 +402,8 @@ two slices each with their collars.
 7.3 Outline at RTL freeze
 -------------------------
 
-The routed lane of Run 11 holds 1,183,094 um2 of macros and standard cells in
-a core of 1184.16 um by 1803.06 um, which is 55.4%. Repair buffers, the clock
+The routed lane of Runs 11 and 12 holds 1,183,094 um2 of macros and standard
+cells in a core of 1184.16 um by 1803.06 um, which is 55.4%. Repair buffers, the clock
 tree and hold buffers added about three points to the 52.9% of the placed
 lane. The outline at which the same content fills 52% of the core is derived
 below with the core's aspect of 1.52 kept, and the same core margins (5.84 um
@@ -497,7 +497,7 @@ prints FIGURE mpixels_per_s, FIGURE latency_cycles and FIGURE bist_cycles.
 
 The RTL is frozen at commit 408387c, which set KERNEL_WIDTH to 3. The files
 under rtl/ have not changed since, and every layout from Run 10 on was built
-from them. The lane closure of Runs 10 and 11 needed no RTL change. From the
+from them. The lane closure of Runs 10 to 12 needed no RTL change. From the
 freeze on, a change of the RTL needs a reason from a report, a review or a
 failing test, named in its commit and in the record of the run that follows
 it.
