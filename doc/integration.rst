@@ -129,18 +129,29 @@ Chains        Level                Length
 7. Hand-off Views
 =================
 
-The views below will be handed over from the implementation flow. None of
-them exists at this revision.
+``make signoff`` builds every view below from a clean checkout. The lane's
+views are written from its routed database, each Liberty corner in a session
+of its own and from constraints without a driving cell on clk. Paths are
+given under build/flow, with LEVEL dru_lane or dru.
 
-=========  ================================================================
-View       Content
-=========  ================================================================
-GDS        full layout of the unit, lanes included
-LEF        abstract with pins, supply straps and routing blockages
-Liberty    timing model per corner (slow_1p08V_125C and the fast corner)
-netlist    final Verilog netlist with the scan chains stitched
-SPEF       parasitics per corner
-SDC        constraints per mode (func, bist, shift)
-pin order  order and position of every pin
-budgets    port delays, drive and load, IR drop share
-=========  ================================================================
+=========  ===================================================================
+View       Where it is built
+=========  ===================================================================
+GDS        results/ihp-sg13g2/LEVEL/base/6_final.gds, the unit's with the
+           lanes included
+LEF        results/ihp-sg13g2/dru_lane/base/dru_lane.lef, the lane abstract
+Liberty    results/ihp-sg13g2/dru_lane/base/dru_lane_{slow,typ,fast}.lib
+netlist    results/ihp-sg13g2/LEVEL/base/6_final.v, scan chains stitched
+SPEF       build/signoff/LEVEL/parasitics/CORNER.spef, sign-off's extraction
+SDC        constraints/LEVEL_{func,bist,shift}.sdc
+pin order  section 3 and doc/interface.rst
+budgets    section 9 of the specification
+=========  ===================================================================
+
+A chip-level timing run must join the two levels' SPEFs at the lane pins. A
+net that crosses a lane pin is one net of the assembled netlist, and when the
+lane's SPEF is read under each instance and the unit's SPEF at the top, the
+timer keeps only one of its two parts. In Run 12 that left 389 drivers partly
+annotated and showed a hold miss of 0.287 ns that the joined SPEF does not
+have. The project's flat timing check (checks/flat_timing.py) writes the
+joined file.
