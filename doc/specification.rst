@@ -25,12 +25,12 @@ pixel every two cycles, which gives 236 Mpixel/s over four lanes against the
 
 The design has two sign-off levels, listed below.
 
-=========  =======  ===================  =================  ==========
-Level      Module   Instances            Planned cells      Memories
-=========  =======  ===================  =================  ==========
-partition  dru_lane u_lane0 to u_lane3   17,000             5
-top        dru      one                  12,000 (own)       none
-=========  =======  ===================  =================  ==========
+=========  ========  ===================  =================  ==========
+Level      Module    Instances            Planned cells      Memories
+=========  ========  ===================  =================  ==========
+partition  dru_lane  u_lane0 to u_lane3   17,000             5
+top        dru       one                  12,000 (own)       none
+=========  ========  ===================  =================  ==========
 
 The kernel width (parameter KERNEL_WIDTH, written K, odd, 3 to 7) sets the
 number of column histograms held in flops and the depth of the kernel adder
@@ -474,20 +474,20 @@ signoff/dru.limits.toml. The lane is signed off whole, and then the top with
 the lane as a hardened macro (LEF, GDS and per-corner Liberty). The project's
 own scripts cover what the sign-off command does not, as listed below.
 
-============  ==============================================================
-Key           Check
-============  ==============================================================
-flat_timing   both levels' netlists and parasitics in one STA session, every
-              mode at the slow and fast corners
-bist_netlist  the BIST run on the assembled final netlists, within 6,000
-              cycles, one result per macro
+==============  ==============================================================
+Key             Check
+==============  ==============================================================
+flat_timing     both levels' netlists and parasitics in one STA session, every
+                mode at the slow and fast corners
+bist_netlist    the BIST run on the assembled final netlists, within 6,000
+                cycles, one result per macro
 bist_isolation  no BIST cell on any functional memory pin's path
-scan_shift    a shift simulation through all 20 chains
-reset_x       a four-state Icarus run in which no control output is unknown
-              after reset
-floorplan     utilization, aspects, channels, halos, orientations, pin edges
-              and order, routing layers, chain lengths
-============  ==============================================================
+scan_shift      a shift simulation through all 20 chains
+reset_x         a four-state Icarus run in which no control output is unknown
+                after reset
+floorplan       utilization, aspects, channels, halos, orientations, pin edges
+                and order, routing layers, chain lengths
+==============  ==============================================================
 
 The throughput, latency and BIST length are checked by the testbench, which
 prints FIGURE mpixels_per_s, FIGURE latency_cycles and FIGURE bist_cycles.

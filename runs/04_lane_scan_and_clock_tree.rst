@@ -58,15 +58,15 @@ gate drives its macro directly. The script can also move a gate up its branch
 to reach 0.5 ns, but no higher net came nearer than the unbuffered position.
 The latencies at the slow corner, with placement parasitics, were as follows.
 
-===========  ===================  ===============
-Gate         Macro A_CLK (ns)     Lead (ns)
-===========  ===================  ===============
-u_gate_row   1.671                0.48
-u_gate_hist0 1.708                0.45
-u_gate_hist1 1.714                0.44
-u_gate_hist2 1.640                0.51
-u_gate_hist3 1.646                0.51
-===========  ===================  ===============
+============  ===================  ===============
+Gate          Macro A_CLK (ns)     Lead (ns)
+============  ===================  ===============
+u_gate_row    1.671                0.48
+u_gate_hist0  1.708                0.45
+u_gate_hist1  1.714                0.44
+u_gate_hist2  1.640                0.51
+u_gate_hist3  1.646                0.51
+============  ===================  ===============
 
 The register tree's mean latency was 2.154 ns. Every clock net has a fanout
 of 8 or less (CTS_CLUSTER_SIZE 8, CTS_BUF_DISTANCE 100 um).

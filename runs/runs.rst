@@ -11,7 +11,8 @@ reached. Setup figures are at the slow corner, hold figures the worse of the
 slow and fast corners. Figures before the clock tree use ideal clocks,
 figures at the global route use its parasitics, and final figures the flow's
 own extraction, read through a SPEF from Run 10 on. A dash marks a figure
-that the stage does not give.
+that the stage does not give. Run 12 is a rebuild of both levels from an empty
+build folder, and the records of Runs 11 and 12 are one file.
 
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC    Area (um2)  Record
@@ -35,6 +36,18 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 10     lane   global route        -0.125    -5.31     -0.035    0         --     --          Run 10
 10     lane   GDS, extracted      -0.122    -0.24     +0.046    0         0      1,183,319   Run 10
 10     lane   sign-off            +0.022    0.00      +0.046    --        --     --          Run 10
+11     lane   GDS (logs lost)     +0.004    0.00      +0.049    0         0      1,183,094   Run 11
+12     lane   placed              -0.143    -12.62    --        --        --     --          Run 12
+12     lane   clock tree          -0.166    -27.12    -0.094    --        --     --          Run 12
+12     lane   global route        -0.173    -5.92     +0.002    0         --     --          Run 12
+12     lane   GDS, extracted      +0.004    0.00      +0.049    0         0      1,183,094   Run 12
+12     lane   sign-off            +0.045    0.00      +0.049    --        0      --          Run 12
+12     top    placed              +0.233    0.00      --        --        --     --          Run 12
+12     top    clock tree          -0.004    0.00      +0.081    --        --     --          Run 12
+12     top    global route        +0.005    0.00      +0.082    0         --     --          Run 12
+12     top    GDS, extracted      +0.159    0.00      +0.088    0         0      8,710,903   Run 12
+12     top    sign-off, no DRC    +0.161    0.00      +0.083    --        --     --          Run 12
+12     unit   flat timing         +0.061    0.00      +0.049    --        --     --          Run 12
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 The lane's placed utilization was 52.9% in Run 02 and 53.1% with scan in

@@ -16,21 +16,28 @@ doc/verification.rst.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full
-size and passes the testbench. Both levels have been taken once through scan
-stitching, clock tree, routing, fill and GDS, and each has had a complete
-`signoff run` in the three modes (runs/07_signoff_full.rst). The lane passes
-DRC, LVS, IR drop, equivalence, crossings and gate simulation, and fails on
-setup and hold slack, slew and capacitance, and one clock pin's slew. The
-unit passes timing on the lane's views, and fails on slew and capacitance; its
-DRC and the levels check have no verdict yet. Every miss stands in
-signoff/pending with its figure. The flow's own routed timing read pin loads
-alone until run 08 found why, so the misses were not repaired in the flow.
-The figures below come from commit 49ccb06 and the runs named.
+The RTL of both levels is complete at full size and was frozen at commit
+408387c (specification, section 11). From then on an RTL change needs a
+reason from a report, a review or a failing test. Both levels were rebuilt
+from an empty build folder at commit 5bdbf54 (Run 12) and taken through scan
+stitching, clock tree, routing, repair on the routed extraction, fill and
+GDS. The lane's `signoff run` gave SIGNOFF PASS in all three modes, also
+on the clean rebuild of `make signoff`. The unit is **not signed off**. In its
+`signoff run` every check that reported passed, timing, IR drop, LVS,
+equivalence and gate simulation among them, except that electrical failed on
+two stale rows of the pending list, since removed. Its DRC found no marker in
+the kit's main rules or in five of the six parts of the extra rules, but the
+sixth part (the latch-up rules LU.c and LU.c1, which run flat on one thread
+over the whole unit with its lanes) had not ended after more than four hours
+when this revision was written, so the run has no verdict and the unit's
+figures are not recorded yet. The project's own checks pass on the final netlists, flat timing included
+(runs/11_both_levels_signed_off.rst). Open items stand in signoff/pending with
+their figures.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and the measured results are listed below.
+The targets and the measured results are listed below. Sign-off figures are
+from `signoff run` on Run 12, flow figures from the flow's own reports.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,29 +45,31 @@ The targets and the measured results are listed below.
 | Latency | at most 16 cycles | 14 cycles | bench, every run |
 | BIST length | at most 6,000 cycles | 5,170 cycles | bench, bist |
 | BIST result per macro | 20 results | 20, single fault and all-macro fault found | bench, bist_fault and bist_all |
-| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,336 at K = 3 | runs 01 and 02 |
+| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,331 at K = 3 | runs 01 and 12 |
 | Top cells, own logic | 12,000 planned | 3,086 | run 03 |
-| Lane setup slack after placement | at least -0.42 ns | +0.080 ns | run 02 |
-| Lane setup slack, sign-off, slow corner | at least 0 | -2.222 ns | run 07 |
-| Lane hold slack, sign-off | at least 0 | -0.241 ns (slow), -0.146 ns (fast) | run 07 |
-| Lane DRC and LVS | clean | clean | run 07 |
-| Lane static IR drop | 1.5% | 0.06%, fed at its TopMetal1 pins | run 07 |
-| Unit setup and hold, sign-off, lanes by their views | at least 0 | +0.335 ns and +0.040 ns | run 07 |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.58% (VDD), 0.54% (VSS), in the unit's second run, whose DRC did not finish | run 07 |
-| Lane utilization | 52% | 52.9% placed, 55.1% final | runs 02 and 07 |
+| Lane setup slack, sign-off, slow corner | at least 0 | +0.045 ns | run 12 |
+| Lane hold slack, sign-off | at least 0 | +0.183 ns (slow), +0.096 ns (typical), +0.049 ns (fast) | run 12 |
+| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.7 ps | run 12 |
+| Lane DRC (main rules) and LVS | clean | clean | run 12 |
+| Lane static IR drop | 1.5% | 0.082% (VSS), 0.050% (VDD), fed at its TopMetal1 pins | run 12 |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.161 ns (slow), hold +0.223 ns (slow), +0.162 ns (typical), +0.083 ns (fast) | run 12 |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.61% (VDD), 0.57% (VSS) | run 12 |
+| Unit DRC (main and extra rules) and LVS | clean | main rules and five of six extra parts clean, latch-up part unfinished; LVS clean | run 12 |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.061 ns (slow), hold +0.183 ns (slow) and +0.049 ns (fast); across the lane pins +0.693 ns and +0.119 ns | run 12 |
+| Lane utilization | 52% | 53.3% placed, 55.4% routed; the 52% outline is derived in the specification, section 7.3 | run 12 |
 | Lane outline | aspect 1 to 1.6 | 1190 x 1810 um, 1.52 | run 02 |
 | Unit outline | about 2.5:1 | 4940 x 1980 um, 2.49 | run 03 |
 | Channels between lanes | at most 40 um | 40 um | run 03 |
-| Scan chains | 4 per level within 10% | lane 4 x 779, top 180/180/179/179 | runs 04 and 06 |
+| Scan chains | 4 per level within 10% | lane 4 x 779, top 180/180/179/179; all 20 shifted on the final netlists | run 12 |
 | Mutants caught, top | 85% and 70% | 100% and 90% | signoff mutants |
-| Mutants caught, lane | 85% and 70% | 90% and 70% | signoff mutants |
-| Coverage | 90% lines and branches | 99.2% and 97.4% | signoff coverage |
-| Flat timing across both levels | slack at least 0 | -2.222 ns setup, -0.320 ns hold | run 09 |
+| Mutants caught, lane | 85% and 70% | 100% and 85%, with the SRAM model's pin checks | signoff mutants |
+| Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage |
 
-The project's own checks are in checks/. On the final netlists of both levels
-(run 09) the BIST isolation, reset, netlist BIST (5,170 cycles, a result per
-macro) and scan shift (all 20 chains) checks pass, and the flat timing check
-fails with the lane's own misses.
+The project's own checks are in checks/. On the final netlists of Run 12 the
+BIST isolation, reset, netlist BIST (5,170 cycles, a result per macro), scan
+shift (all 20 chains), floorplan and flat timing checks pass. Flat timing
+reads one SPEF of both levels, in which every net across a lane pin is joined
+from its two extractions.
 
 ## Building and testing
 
@@ -85,7 +94,12 @@ Other targets: `make cases` regenerates tests/cases. `make place-lane`, then
 `make views-lane` take the lane to GDS and its views, and the same stages
 with `-top` take the unit. `make checks` runs the own netlist checks,
 `make check-flat-timing` the flat timing, and `make pictures` and
-`make pictures-final` draw the layout pictures.
+`make pictures-final` draw the layout pictures. `make signoff` rebuilds both
+levels from a clean checkout to GDS and their views, runs `signoff run` on the
+lane and then the unit, and runs the floorplan, netlist and flat timing
+checks on the final databases. On 8 threads the lane took 23 minutes to GDS,
+its views 3, the unit 6 and the lane's sign-off 9. The unit's sign-off is
+most of the run, and its DRC alone took over four hours.
 
 ## Layout of the repository
 
