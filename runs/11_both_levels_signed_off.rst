@@ -110,13 +110,25 @@ slew and capacitance              no violation; the run failed the two
 ================================  ==========================================
 
 The DRC step ran the kit's main rules and its extra rules in six parts. The
-main rules and five parts found no marker, in 2 to 20 minutes each. The sixth
+main rules and five parts found no marker in 2 to 20 minutes each. The sixth
 part holds only the latch-up rules LU.c and LU.c1, which the tool runs flat
-on one thread over the whole unit, the four lanes included. It started at
-13:44 and had not ended after more than four hours, so the run has no
-verdict yet, and its figures were not written to runs/signoff.csv. The lane
-runs the main rules alone, because it holds over 10,000 cells, and the unit
-cannot leave the extra rules out, because its own cells are fewer.
+on one thread over the whole unit, the four lanes included. It found no
+marker either, and the DRC step took 13,704 s (3.8 hours). The unit cannot
+leave the extra rules out, because its own cells are fewer than 10,000.
+
+The run passed every check and failed on three rows of the pending list that
+had nothing left under them: the unit's old slew and capacitance rows, the
+levels row (the lane's own run now passes) and the record row, whose figures
+the run wrote.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 13704 s
+   fail pending/*: nothing fails under the pending row dru:levels: remove the row
+   SIGNOFF FAIL dru (not signed off): 28 passed; failed: electrical, levels, record; not applicable: frozen, rebuilt, faults
+
+The rows are removed and the unit's 16 figures are committed in
+runs/signoff.csv. No complete run of the unit has been made with them yet.
 
 4. Flat Timing
 ==============
@@ -203,9 +215,10 @@ lane's sign-off was run again there:
    SIGNOFF PASS dru_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
 
 The lock check is not applicable in a clone outside the project's folder,
-where the locked limits cannot be found. The unit's sign-off in the clone reached the
-same DRC step, with the same results so far, and was still running when this
-record was written.
+where the locked limits cannot be found. The unit's sign-off in the clone had
+passed every check up to its DRC, and had reached the latch-up part of it,
+when this record was written. Its pending list still held the record row, so
+it cannot end better than SIGNOFF OPEN.
 
 7. Open Points
 ==============

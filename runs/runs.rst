@@ -46,7 +46,7 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 12     top    clock tree          -0.004    0.00      +0.081    --        --     --          Run 12
 12     top    global route        +0.005    0.00      +0.082    0         --     --          Run 12
 12     top    GDS, extracted      +0.159    0.00      +0.088    0         0      8,710,903   Run 12
-12     top    sign-off, no DRC    +0.161    0.00      +0.083    --        --     --          Run 12
+12     top    sign-off            +0.161    0.00      +0.083    --        0      --          Run 12
 12     unit   flat timing         +0.061    0.00      +0.049    --        --     --          Run 12
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 

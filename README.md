@@ -22,15 +22,13 @@ reason from a report, a review or a failing test. Both levels were rebuilt
 from an empty build folder at commit 5bdbf54 (Run 12) and taken through scan
 stitching, clock tree, routing, repair on the routed extraction, fill and
 GDS. The lane's `signoff run` gave SIGNOFF PASS in all three modes, also
-on the clean rebuild of `make signoff`. The unit is **not signed off**. In its
-`signoff run` every check that reported passed, timing, IR drop, LVS,
-equivalence and gate simulation among them, except that electrical failed on
-two stale rows of the pending list, since removed. Its DRC found no marker in
-the kit's main rules or in five of the six parts of the extra rules, but the
-sixth part (the latch-up rules LU.c and LU.c1, which run flat on one thread
-over the whole unit with its lanes) had not ended after more than four hours
-when this revision was written, so the run has no verdict and the unit's
-figures are not recorded yet. The project's own checks pass on the final netlists, flat timing included
+on the clean rebuild of `make signoff`. The unit is **not signed off**. Its
+`signoff run --record` on Run 12 passed every check, DRC with the kit's main
+and extra rules (3.8 hours) and LVS among them, and failed only because three
+rows of the pending list (electrical, levels, record) had nothing left under
+them. Those rows are removed and the unit's figures are recorded, so the next
+complete run of the unit is expected to pass; none has run yet at this
+revision. The project's own checks pass on the final netlists, flat timing included
 (runs/11_both_levels_signed_off.rst). Open items stand in signoff/pending with
 their figures.
 
@@ -54,7 +52,7 @@ from `signoff run` on Run 12, flow figures from the flow's own reports.
 | Lane static IR drop | 1.5% | 0.082% (VSS), 0.050% (VDD), fed at its TopMetal1 pins | run 12 |
 | Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.161 ns (slow), hold +0.223 ns (slow), +0.162 ns (typical), +0.083 ns (fast) | run 12 |
 | Unit static IR drop, fed at the strap ends | 1.5% | 0.61% (VDD), 0.57% (VSS) | run 12 |
-| Unit DRC (main and extra rules) and LVS | clean | main rules and five of six extra parts clean, latch-up part unfinished; LVS clean | run 12 |
+| Unit DRC (main and extra rules) and LVS | clean | clean, main and extra rules (3.8 hours); LVS clean | run 12 |
 | Flat timing, both levels, every mode | slack at least 0 | setup +0.061 ns (slow), hold +0.183 ns (slow) and +0.049 ns (fast); across the lane pins +0.693 ns and +0.119 ns | run 12 |
 | Lane utilization | 52% | 53.3% placed, 55.4% routed; the 52% outline is derived in the specification, section 7.3 | run 12 |
 | Lane outline | aspect 1 to 1.6 | 1190 x 1810 um, 1.52 | run 02 |
@@ -64,6 +62,7 @@ from `signoff run` on Run 12, flow figures from the flow's own reports.
 | Mutants caught, top | 85% and 70% | 100% and 90% | signoff mutants |
 | Mutants caught, lane | 85% and 70% | 100% and 85%, with the SRAM model's pin checks | signoff mutants |
 | Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage |
+| Coverage, top | 90% lines and branches | 99.2% and 97.4% | signoff coverage |
 
 The project's own checks are in checks/. On the final netlists of Run 12 the
 BIST isolation, reset, netlist BIST (5,170 cycles, a result per macro), scan
@@ -99,7 +98,8 @@ levels from a clean checkout to GDS and their views, runs `signoff run` on the
 lane and then the unit, and runs the floorplan, netlist and flat timing
 checks on the final databases. On 8 threads the lane took 23 minutes to GDS,
 its views 3, the unit 6 and the lane's sign-off 9. The unit's sign-off is
-most of the run, and its DRC alone took over four hours.
+most of the run, since its DRC took 3.8 hours, nearly all of it in the extra
+rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
 
 ## Layout of the repository
 
