@@ -258,7 +258,10 @@ row_store       bits 39:0 ring of five row entries {class[1:0], band,
 ==============  ==============================================================
 
 The column counter wraps at the stripe width, so the address of a line's first
-pixel is ready before the pixel reaches the lane. A memory read is clocked one
+pixel is ready before the pixel reaches the lane. The stripe width and first
+own column registers have no reset and load their ports in every cycle, so a
+frame start in the first cycle after the lane's retimed reset ends already
+finds them. A memory read is clocked one
 edge after the lane input register. Reads take priority. A histogram write that
 meets a read waits one cycle, so the latency is the same in either arrival
 phase.

@@ -195,8 +195,8 @@ The lane bench (tb/dru_lane_tb.sv) drives one lane alone as an inner stripe
 with the default configuration, so that it can give the lane words that the
 unit never delivers. It carries the same SRAM models and their checks, and
 each run ends with BENCH PASS or BENCH FAIL. Its runs are listed below, each
-selected by +test=NAME. The sign-off runs bist and reset as a further bench of
-the lane, which counts for coverage and mutants but not at a release.
+selected by +test=NAME. The sign-off runs all three as a further bench of the
+lane, which counts for coverage and mutants but not at a release.
 
 ===========  ==================================================================
 Run          Content and checks
@@ -219,8 +219,7 @@ reset        a reference frame of 7 rows, then a reset in idle and a reset in
              eighth of a period after it falls on a result word.
 early_frame  the reference frame, a reset, and the frame again from the second
              edge after rst_n rises, the first that finds the lane running,
-             with the same comparison. It fails (section 4) and is not among
-             the sign-off runs.
+             with the same comparison.
 ===========  ==================================================================
 
 4. Mutation Results
@@ -269,13 +268,13 @@ window and every lane result word with and without the mutant. The center
 registers differed in 208,872 cycles, and all 213,964 windows and 208,202
 result words were the same. No test reaches it without breaking the drain.
 
-The lane bench's early_frame run fails on this RTL, and it stays in the bench
-as a miss. A frame start sampled by the second edge after rst_n rises is
-refined one column off in its first line, so own column 0's result word is
-missing and the frame-start flag is on column 1's word (3,359 words against
-3,360). A trial run with the column wrap compared against cfg_stripe_width
-itself passed, so the cause is the stripe width register, which the reset sets
-to 0 and which takes the port's value only at that edge. The unit cannot show
-it, because it recognizes no frame boundary in the 64 cycles after rst_n rises
-(DRU Interface Specification, section 6.1). The DRU Specification does not say
-how soon after its reset the lane may take a frame start.
+The lane bench's early_frame run failed on the RTL of Run 16. A frame start
+sampled by the second edge after rst_n rises was refined one column off in its
+first line, so own column 0's result word was missing and the frame-start flag
+was on column 1's word (3,359 words against 3,360). The stripe width and first
+own column registers were reset to 0 and took the ports' values only at that
+edge. They now have no reset and load the ports in every cycle, reset or not,
+so the first word after the retimed reset finds them loaded. The run fails on
+the old RTL and passes on the new one. The unit could not show it, because it
+recognizes no frame boundary in the 64 cycles after rst_n rises (DRU Interface
+Specification, section 6.1).

@@ -30,12 +30,13 @@ against    = "mean"
 [decks]
 extra_rules = false
 
-# The lane alone, with pixel words while bist_hold is high and a word
-# sampled by the edge that releases its reset, which the unit never delivers
+# The lane alone, with pixel words while bist_hold is high, a word sampled by
+# the edge that releases its reset and a frame start at the next edge, which
+# the unit never delivers
 [[extra_bench]]
 top      = "dru_lane_tb"
 files    = ["tb/dru_fault_pkg.sv", "tb/dru_lane_tb.sv"]
-plusargs = ["+test=bist", "+test=reset"]
+plusargs = ["+test=bist", "+test=reset", "+test=early_frame"]
 
 # Timing modes: functional first, as the main mode
 [[mode]]

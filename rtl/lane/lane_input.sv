@@ -101,14 +101,11 @@ module lane_input #(
   logic [1:0][7:0]  band_ref1_q;
   logic [1:0][11:0] class_thresholds_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_column_q <= '0;
-      first_own_q   <= '0;
-    end else begin
-      last_column_q <= cfg_stripe_width - 9'd1;
-      first_own_q   <= cfg_first_own;
-    end
+  // Loaded in reset too, so that the word in the first cycle after the
+  // retimed reset ends already finds the stripe's geometry
+  always_ff @(posedge clk) begin
+    last_column_q <= cfg_stripe_width - 9'd1;
+    first_own_q   <= cfg_first_own;
   end
 
   // The next copy is loaded at the lane's own frame start and used from it on

@@ -90,8 +90,9 @@ BIST isolation, reset, netlist BIST (5,170 cycles, a result per macro), scan
 shift (all 20 chains), floorplan, IR feed point and flat timing checks pass,
 and so do the hand-off checks (pin order, LEF, Liberty and SDC). Flat timing
 reads one SPEF of both levels, in which every net across a lane pin is joined
-from its two extractions. One test fails and is listed: the lane-alone
-bench's early_frame run (test plan, section 4).
+from its two extractions. The lane-alone bench's early_frame run failed on the
+RTL of Run 16. The lane's stripe geometry registers were changed for it (test
+plan, section 4), and the levels are being rebuilt on that RTL.
 
 ## Building and testing
 
