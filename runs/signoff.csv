@@ -18,15 +18,15 @@ dru,wire_length_um,834199
 dru_lane,bench_bist_cycles,5170
 dru_lane,bench_latency_cycles,14
 dru_lane,bench_mpixels_per_s,227.8
-dru_lane,cell_area_um2,437762
+dru_lane,cell_area_um2,439161
 dru_lane,core_area_um2,2.27367e+06
 dru_lane,die_area_um2,2.29367e+06
 dru_lane,excepted_endpoints,0
 dru_lane,exceptions,10
-dru_lane,hold_slack_ns,0.002996
+dru_lane,hold_slack_ns,0.054058
 dru_lane,period_ns,8.474
-dru_lane,power_mw,74.2489
-dru_lane,setup_slack_ns,0.444828
-dru_lane,synth_cells,21331
-dru_lane,timed_endpoints,29380
-dru_lane,wire_length_um,1.50315e+06
+dru_lane,power_mw,73.7888
+dru_lane,setup_slack_ns,0.149326
+dru_lane,synth_cells,21316
+dru_lane,timed_endpoints,29338
+dru_lane,wire_length_um,1.51035e+06

@@ -1264,17 +1264,17 @@ MACRO dru_lane
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  1.775 0 1225.44 1867.32 ;
+     RECT  1.295 0 1225.44 1867.32 ;
     LAYER Metal2 ;
-     RECT  1.775 0 1225.44 1867.32 ;
+     RECT  1.295 0 1225.44 1867.32 ;
     LAYER Metal3 ;
-     RECT  1.775 0 1225.44 1867.32 ;
+     RECT  1.295 0 1225.44 1867.32 ;
     LAYER Metal4 ;
-     RECT  1.775 0 1225.44 1867.32 ;
+     RECT  1.295 0 1225.44 1867.32 ;
     LAYER Metal5 ;
-     RECT  1.775 0 1225.44 1867.32 ;
+     RECT  1.295 0 1225.44 1867.32 ;
     LAYER TopMetal1 ;
-     RECT  1.775 0 1225.44 1867.32 ;
+     RECT  1.295 0 1225.44 1867.32 ;
   END
 END dru_lane
 END LIBRARY
