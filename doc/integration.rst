@@ -166,7 +166,7 @@ joined file.
 --------------
 
 The unit's port budgets are counted from the mean clock arrival at its
-registers. The worst slack of each port group in Run 16 is listed below, from
+registers. The worst slack of each port group in Run 17 is listed below, from
 ``make report-port-budgets``, which times each corner alone on sign-off's
 extraction. Setup is at the slow corner and hold at the fast one, and the bist
 mode gives the same figures as func.
@@ -175,8 +175,8 @@ mode gives the same figures as func.
 Ports       Budget, func   Budget, shift   Setup (ns)      Hold (ns)
             and bist
 ==========  =============  ==============  ==============  ===============
-in0 to in3  3.8 ns input   10 ns input     +0.225 (in0)    +0.052 (in3)
-out0 to     3.4 ns output  10 ns output    +3.431 (out1)   +0.116 (out3)
+in0 to in3  3.8 ns input   10 ns input     +0.205 (in0)    +0.091 (in2)
+out0 to     3.4 ns output  10 ns output    +3.440 (out1)   +0.131 (out3)
 out3
 ==========  =============  ==============  ==============  ===============
 
@@ -185,19 +185,19 @@ out3
 
 Each lane port is registered on both sides. The top has 60% of the period
 for a path between its register and a lane port, and the lane has 40% between
-the port and its own register. The budgets and the lane's worst slack in Run 16
+the port and its own register. The budgets and the lane's worst slack in Run 17
 are listed below, counted like the unit's from the lane's mean clock arrival.
 
 =================  ==================  ==================  ===========  ==========
 Ports              Outside the lane    Inside the lane     Setup (ns)   Hold (ns)
 =================  ==================  ==================  ===========  ==========
-pix\_              5.08 ns (func,      3.39 ns (func,      +0.492       +0.002
+pix\_              5.08 ns (func,      3.39 ns (func,      +0.152       +0.091
                    bist), 24 ns        bist), 16 ns
                    (shift)             (shift)
-cfg\_              as pix\_             as pix\_             +0.446       +0.059
-bist\_ inputs      as pix\_             as pix\_             +1.305       +0.063
-bist_fail          as pix\_             as pix\_             +1.799       +0.404
-res\_              as pix\_             as pix\_             +1.629       +0.434
+cfg\_              as pix\_             as pix\_             +0.359       +0.117
+bist\_ inputs      as pix\_             as pix\_             +1.241       +0.153
+bist_fail          as pix\_             as pix\_             +2.670       +0.094
+res\_              as pix\_             as pix\_             +2.159       +0.146
 =================  ==================  ==================  ===========  ==========
 
 8.3 Lane clock insertion
@@ -206,26 +206,26 @@ res\_              as pix\_             as pix\_             +1.629       +0.434
 The unit's clock tree must clock its own registers together with the lanes'
 boundary registers. The lane's clock arrival from its clk pin, measured on its
 routed extraction and written with its views (dru_lane_clock_CORNER.txt), is
-listed below for Run 16.
+listed below for Run 17.
 
 ==============================  ============  ============
 Lane registers                  Slow (ns)     Fast (ns)
 ==============================  ============  ============
-input registers (222), mean     2.065         1.039
-input registers, range          1.817-2.158   0.883-1.100
-output registers (21), mean     1.810         0.887
-SRAM clock pins (5), mean       1.088         0.539
+input registers (222), mean     1.965         0.957
+input registers, range          1.615-2.166   0.743-1.090
+output registers (21), mean     1.637         0.757
+SRAM clock pins (5), mean       0.873         0.422
 ==============================  ============  ============
 
 The Liberty carries this insertion. Its clk pin has a min_clock_tree_path of
-0.993 ns and a max_clock_tree_path of 2.159 ns at the slow corner (0.480 and
-1.100 ns at the fast), the earliest SRAM and the latest input register, and
-every arc from clk (res_valid, 3.09 ns at the smallest load) and every setup
+0.799 ns and a max_clock_tree_path of 2.166 ns at the slow corner (0.369 and
+1.090 ns at the fast), the earliest SRAM and the latest input register, and
+every arc from clk (res_valid, 2.31 ns at the smallest load) and every setup
 and hold check includes the arrival at its register. The unit's tree builder
 balances its registers against the clock tree path, and the flow reports
-the offset. In the assembled netlist of Run 16 at the slow corner the unit's
-registers arrive at a mean of 3.605 ns, the lanes' input registers at
-3.708 ns and their output registers at 3.459 ns (flat timing).
+the offset. In the assembled netlist of Run 17 at the slow corner the unit's
+registers arrive at a mean of 3.650 ns, the lanes' input registers at
+3.693 ns and their output registers at 3.403 ns (flat timing).
 
 8.4 Static IR drop
 ------------------
@@ -237,7 +237,7 @@ the drops add. The figures below are sign-off's, at the power of its workload
 =======  ========  ===============  ==================  ==================
 Level    Power     Feed             VDD drop            VSS drop
 =======  ========  ===============  ==================  ==================
-lane     74.2 mW   TopMetal1 pins   0.091% (1.10 mV)    0.075% (0.90 mV)
+lane     73.8 mW   TopMetal1 pins   0.074% (0.88 mV)    0.063% (0.75 mV)
 unit     308.7 mW  TopMetal2 strap  0.610% (7.32 mV)    0.564% (6.77 mV)
                    ends
 =======  ========  ===============  ==================  ==================

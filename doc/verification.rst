@@ -244,10 +244,10 @@ below.
 ==================================  =================================  ===========================
 Mutant                              Failing check                      Run
 ==================================  =================================  ===========================
-lane_input.sv:222, bist_hold        BIST edges, A_MEN of the           lane bench, bist
+lane_input.sv:219, bist_hold        BIST edges, A_MEN of the           lane bench, bist
 stuck at 0                          histogram macros high while
                                     A_BIST_EN is high
-lane_input.sv:179, input_valid_q    the word sampled by the releasing  lane bench, reset
+lane_input.sv:176, input_valid_q    the word sampled by the releasing  lane bench, reset
 never reset                         edge starts one access in each
                                     histogram macro
 dru_lane.sv:452, gate_enable[4]     memory clock, the row store's      unit bench, every case
@@ -256,7 +256,7 @@ status_packer.sv:66, bist_request   the BIST header is 0x2002 where    unit benc
 inverted (bist_dropped_q)           pkt.hex has 0x2003
 ==================================  =================================  ===========================
 
-One survivor is left, lane_input.sv:440, arrive_valid_q stuck at 1 as the
+One survivor is left, lane_input.sv:437, arrive_valid_q stuck at 1 as the
 load condition of the center registers (center_q). The mutant loads them in
 every cycle, so center_q[1] takes a copy of center_q[0] in the cycle between
 two arrivals, and the next arrival shifts the same value in again. Only the
