@@ -505,6 +505,11 @@ covers about 0.35 ns. The tree is built without insertion delay on the
 memory branch, and each memory clock gate is moved up the tree to the branch
 whose latency comes nearest the lead.
 
+The top's registers are spread thinly along the 5 mm strip, and its tree
+fills each leaf to the fanout limit of 8, so a leaf can reach a register over
+1 mm away. A register more than 800 um from its leaf buffer gets a buffer of
+its own beside it, which keeps its clock slew within the 150 ps limit.
+
 10. Sign-off and Own Checks
 ===========================
 
