@@ -238,6 +238,6 @@ the drops add. The figures below are sign-off's, at the power of its workload
 Level    Power     Feed             VDD drop            VSS drop
 =======  ========  ===============  ==================  ==================
 lane     73.8 mW   TopMetal1 pins   0.074% (0.88 mV)    0.063% (0.75 mV)
-unit     308.7 mW  TopMetal2 strap  0.610% (7.32 mV)    0.564% (6.77 mV)
+unit     307.2 mW  TopMetal2 strap  0.593% (7.12 mV)    0.557% (6.68 mV)
                    ends
 =======  ========  ===============  ==================  ==================

@@ -65,13 +65,28 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 16     top    GDS, extracted      +0.175    0.00      +0.077    0         0      9,270,139   Run 13
 16     top    sign-off, no DRC    +0.211    0.00      +0.055    --        --     --          Run 13
 16     unit   flat timing         +0.249    0.00      +0.031    --        --     --          Run 13
+17     lane   placed              -0.038    -0.77     --        --        --     --          Run 17
+17     lane   clock tree          -0.089    -7.57     -0.101    --        --     --          Run 17
+17     lane   global route        -0.010    -0.06     -0.025    0         --     --          Run 17
+17     lane   GDS, extracted      -0.127    -0.25     +0.054    0         0      1,189,671   Run 17
+17     lane   sign-off            +0.149    0.00      +0.054    --        0      --          Run 17
+17a    top    GDS, extracted      +0.219    0.00      +0.053    0         0      9,270,105   Run 17
+17a    top    sign-off, stopped   --        --        --        --        --     --          Run 17
+17     top    placed              -0.009    -0.01     --        --        --     --          Run 17
+17     top    clock tree          +0.081    0.00      +0.078    --        --     --          Run 17
+17     top    global route        +0.009    0.00      +0.069    0         --     --          Run 17
+17     top    GDS, extracted      +0.245    0.00      +0.057    0         0      9,270,283   Run 17
+17     top    sign-off            +0.192    0.00      +0.057    --        0      --          Run 17
+17     unit   flat timing         +0.229    0.00      +0.053    --        --     --          Run 17
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
 records of Runs 13 to 16 are one file. Runs 15 and 16 repeated only the lane's
 routing and its repair stage on the placement and tree of Run 14. The lane's
-flow figure of Run 16 is the scan enable at the functional period, which no
-sign-off mode times (Run 13, section 2). The lane's placed utilization was
+flow figures of Runs 16 and 17 are the scan enable at the functional period,
+which no sign-off mode times (Run 13, section 2). Run 17 is the rebuild from
+a clean clone after the lane's reset fix, and 17a its first unit, whose
+sign-off was stopped on a clock slew miss. The lane's placed utilization was
 52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

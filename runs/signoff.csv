@@ -2,19 +2,19 @@ name,figure,value
 dru,bench_bist_cycles,5170
 dru,bench_latency_cycles,14
 dru,bench_mpixels_per_s,227.8
-dru,cell_area_um2,95473.7
+dru,cell_area_um2,95615.3
 dru,core_area_um2,1.01198e+07
 dru,die_area_um2,1.03766e+07
 dru,excepted_endpoints,816
 dru,exceptions,14
-dru,hold_slack_ns,0.082967
+dru,hold_slack_ns,0.056732
 dru,max_delays_ns,48.474
 dru,period_ns,8.474
-dru,power_mw,305.949
-dru,setup_slack_ns,0.161221
+dru,power_mw,307.19
+dru,setup_slack_ns,0.192484
 dru,synth_cells,3086
 dru,timed_endpoints,6818
-dru,wire_length_um,834199
+dru,wire_length_um,843932
 dru_lane,bench_bist_cycles,5170
 dru_lane,bench_latency_cycles,14
 dru_lane,bench_mpixels_per_s,227.8

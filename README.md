@@ -14,36 +14,36 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status
+## Status: Release 1.0
+
+This is release 1.0 of the DRU, tagged v1.0. Its figures come from Run 17
+(runs/17_release_rebuild.rst), built at commit 2a6ec58 from a clean clone
+with an empty build folder on 8 threads.
 
 The RTL of both levels is complete at full size and was frozen at commit
-408387c (specification, section 11). From then on an RTL change needs a
-reason from a report, a review or a failing test, and none was made. Both
-levels were rebuilt at the outline at RTL freeze (specification, section
+408387c (specification, section 11). One change was made since, for a
+failing test: the lane's stripe width and first own column registers load
+their ports in reset too, because the lane-alone bench found a frame start
+in the first cycle after the lane's retimed reset refined one column off
+(commit a68f44d). The unit's clock tree step gives a register more than
+800 um from its leaf buffer a buffer of its own, because the first unit of
+Run 17 missed the 150 ps clock slew limit at one register (commit 2a6ec58).
+Both levels stand at the outline at RTL freeze (specification, section
 7.3): the lane at 1228.32 x 1867.32 um, where its routed cells and macros
-fill 52.3% of the core, and the unit at 5093.28 x 2037.32 um (Runs 13 to 16,
-runs/13_outline_at_rtl_freeze.rst).
+fill 52.3% of the core, and the unit at 5093.28 x 2037.32 um.
 
-The lane is signed off: its `signoff run --record` on Run 16 gave SIGNOFF
-PASS in all three modes. The unit is **not signed off**. Its sign-off run on
-Run 16 passed every check that it ran, LVS, IR, timing and the lane's level
-among them, and failed only `record`, because the recorded unit figures are
-those of Run 12 at the earlier outline. DRC was left out of that run, since
-its extra rules take about four hours. A DRC-only run on the same GDS had
-found no marker in its finished parts (the main rules and five of the six
-extra parts) when these figures were committed, but its latch-up part was
-still running, so it has no verdict. A complete
-`signoff run --record` of the unit at this outline is the open item. The
-project's own checks and the hand-off checks pass on the final databases of
-Run 16, flat timing included. Both levels rebuilt from a clean clone are
-byte-identical to Run 16. Open items stand in signoff/pending with their
-figures.
+Both levels are signed off on Run 17. The lane's and the unit's
+`signoff run --record` gave SIGNOFF PASS, the unit's with the kit's main and
+extra DRC rules over the lanes in place, and so did both levels'
+`signoff run --release`. The project's own checks and the hand-off checks
+pass on the final databases, flat timing in every mode included.
+signoff/pending is empty.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
 The targets and the measured results are listed below. Sign-off figures are
-from `signoff run` on Run 16 at commit 379f428, flow figures from the flow's
-own reports.
+from `signoff run --record` on Run 17, flow figures from the flow's own
+reports.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,48 +51,59 @@ own reports.
 | Latency | at most 16 cycles | 14 cycles | bench, every run |
 | BIST length | at most 6,000 cycles | exactly 5,170 cycles | bench, bist |
 | BIST result per macro | 20 results | 20, single fault and all-macro fault found | bench, bist_fault and bist_all |
-| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,331 at K = 3 | runs 01 and 16 |
-| Top cells, own logic | about 3,100 (first planned 12,000, corrected in the specification, section 1) | 3,086 | run 03 |
-| Unit cells as placed, lanes and top | about 80,000 | 84,763 logic cells (sign-off count), 108,647 placed standard cells with clock tree, repair and antenna cells, without fill | run 16 |
-| SRAMs as placed | 20 | 20 | run 16 |
-| Lane setup slack, sign-off, slow corner | at least 0 | +0.445 ns | run 16 |
-| Lane hold slack, sign-off | at least 0 | +0.088 ns (slow), +0.049 ns (typical), +0.003 ns (fast) | run 16 |
-| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.2 ps | run 16 |
-| Lane DRC (main rules) and LVS | clean | clean | run 16 |
-| Lane static IR drop | 1.5% | 0.091% (VDD), 0.075% (VSS), fed at its TopMetal1 pins | run 16 |
-| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.211 ns (slow), hold +0.250 ns (slow), +0.129 ns (typical), +0.055 ns (fast) | run 16 |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.610% (VDD), 0.564% (VSS) | run 16 |
-| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC without a verdict at this outline: no marker in the main rules and five of six extra parts, the latch-up part unfinished (all clean in run 12) | run 16 |
-| Flat timing, both levels, every mode | slack at least 0 | setup +0.249 ns (slow), hold +0.087 ns (slow) and +0.031 ns (fast); into the lanes +0.962 / +0.223 ns, out of the lanes +0.249 / +0.415 ns | run 16 |
-| Lane utilization | 52% | 52.3% routed | run 16 |
-| Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 | run 16 |
-| Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 | run 16 |
-| Channels between lanes | at most 40 um | 40 um | run 16 |
-| Scan chains | 4 per level within 10% | lane 4 x 779, top 180/180/179/179; all 20 shifted on the final netlists | run 16 |
-| Mutants caught, top | 85% and 70% | 96.7% and 100% | signoff mutants, run 16 |
-| Mutants caught, lane | 85% and 70% | 100% and 95% (85% without the lane-alone bench) | signoff mutants, run 16 |
-| Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage |
-| Coverage, top | 90% lines and branches | 99.2% and 97.4% | signoff coverage |
+| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,316 at K = 3 (21,331 before the reset fix) | runs 01 and 17 |
+| Top cells, own logic | about 3,100 (first planned 12,000, corrected in the specification, section 1) | 3,086 | runs 03 and 17 |
+| Unit cells as placed, lanes and top | about 80,000 | 84,715 logic cells (sign-off count), 109,138 placed standard cells with clock tree, repair and antenna cells, without fill | run 17 |
+| SRAMs as placed | 20 | 20 | run 17 |
+| Lane setup slack, sign-off, slow corner | at least 0 | +0.149 ns | run 17 |
+| Lane hold slack, sign-off | at least 0 | +0.115 ns (slow), +0.069 ns (typical), +0.054 ns (fast) | run 17 |
+| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 47.1 ps | run 17 |
+| Lane DRC (main rules) and LVS | clean | clean | run 17 |
+| Lane static IR drop | 1.5% | 0.074% (VDD), 0.063% (VSS), fed at its TopMetal1 pins | run 17 |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.192 ns (slow), hold +0.251 ns (slow), +0.145 ns (typical), +0.057 ns (fast) | run 17 |
+| Unit clock slew | 150 ps | 118.5 ps | run 17 |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.593% (VDD), 0.557% (VSS) at 307.2 mW | run 17 |
+| Unit DRC (main and extra rules) and LVS | clean | clean, main and extra rules with the lanes in place; LVS clean | run 17 |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.229 ns (slow), hold +0.113 ns (slow) and +0.053 ns (fast); into the lanes +0.477 / +0.238 ns, out of the lanes +0.257 / +0.076 ns (setup at slow, hold at fast) | run 17 |
+| Lane utilization | 52% | 52.3% routed | run 17 |
+| Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 | run 17 |
+| Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 | run 17 |
+| Channels between lanes | at most 40 um | 40 um | run 17 |
+| Scan chains | 4 per level within 10% | lane 4 x 779, top 180/180/179/179; all 20 shifted on the final netlists | run 17 |
+| Mutants caught, top | 85% and 70% | 100.0% and 95% | signoff mutants, run 17 |
+| Mutants caught, lane | 85% and 70% | 100% and 95% (100% and 85% without the lane-alone bench, as at a release) | signoff mutants, run 17 |
+| Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage, run 17 |
+| Coverage, top | 90% lines and branches | 99.2% and 97.4% | signoff coverage, run 17 |
 
 The exit criteria of the requirements are listed below with the check that
-shows each. The results are from the build of Run 16, not yet from one clean
-rebuild of the whole project.
+shows each, on the build of Run 17.
 
-| Exit criterion | Shown by | Result, run 16 |
+| Exit criterion | Shown by | Result, run 17 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.249 ns, hold +0.031 ns |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.229 ns, hold +0.053 ns |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
 | Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,182 flops; 4 x 779 and 180/180/179/179 |
+| Hand-off views built and checked | `make handoff`, `make handoff-check` | PASS: pin order of both levels, LEF against netlist and GDS labels, Liberty per corner, each SDC read back |
 
-The project's own checks are in checks/. On the final netlists of Run 16 the
+The project's own checks are in checks/. On the final databases of Run 17 the
 BIST isolation, reset, netlist BIST (5,170 cycles, a result per macro), scan
 shift (all 20 chains), floorplan, IR feed point and flat timing checks pass,
-and so do the hand-off checks (pin order, LEF, Liberty and SDC). Flat timing
-reads one SPEF of both levels, in which every net across a lane pin is joined
-from its two extractions. The lane-alone bench's early_frame run failed on the
-RTL of Run 16. The lane's stripe geometry registers were changed for it (test
-plan, section 4), and the levels are being rebuilt on that RTL.
+and so do the hand-off checks and their selftests. Flat timing reads one SPEF
+of both levels, in which every net across a lane pin is joined from its two
+extractions.
+
+Run 17 was made with the steps of `make signoff` given one at a time, in its
+order, with `--record` added to both sign-off runs and the two `--release`
+runs in folders of their own. `make signoff` as one command was not run on
+this commit. A second build of both levels from another clone at the same commit, with an empty build folder and an empty HOME, is byte-identical to Run 17: databases, netlists, the lane's views and clock tables, the written constraints and pin order, and both GDS files equal by strmcmp.
+
+Known weaknesses, none of which a check fails: synthesis merges the BIST
+collars' pin registers into one set per lane, which the specification's text
+on the collars does not describe; the lane's flow reports -0.127 ns of setup
+at the end, on the scan enable at the functional period, which no sign-off
+mode times; and one mutant of the lane (lane_input.sv:437) survives every
+bench, traced in the test plan, section 4.
 
 ## Building and testing
 
@@ -124,10 +135,10 @@ hand-off views into build/handoff and `make handoff-check` checks them.
 views, writes the text views that sign-off compares, runs `signoff run` on
 the lane and then the unit, and runs the floorplan, IR feed point, netlist,
 hand-off and flat timing checks on the final databases. On 8 threads the lane
-took about 25 minutes to GDS, its views 3, the unit 15 and the lane's
-sign-off 12. The unit's sign-off is
-most of the run, since its DRC took 3.8 hours, nearly all of it in the extra
-rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
+took about 25 minutes to GDS and its views in Run 17, the unit 11 and the
+lane's sign-off 11. The unit's sign-off is most of the run, since its DRC
+takes about four hours, nearly all of it in the extra rules' latch-up part
+(LU.c and LU.c1), which runs flat on one thread (3.8 hours in Run 12).
 
 ## Layout of the repository
 
