@@ -333,8 +333,9 @@ check-floorplan-top:
 # The unit's IR feed points are the ends of its routed TopMetal2 straps. The
 # generator writes them into the sign-off configuration, and the check fails
 # where the committed list differs from what it would write.
-POWER_SOURCES = $(TOP_RUN)=$(CHECKS)/power_sources.tcl CHECK_DB=$(TOP_RESULTS)/6_final.odb \
-                POWER_TOML=$(CURDIR)/signoff/dru.toml
+POWER_DB   ?= $(TOP_RESULTS)/6_final.odb
+POWER_TOML ?= $(CURDIR)/signoff/dru.toml
+POWER_SOURCES = $(TOP_RUN)=$(CHECKS)/power_sources.tcl CHECK_DB=$(POWER_DB) POWER_TOML=$(POWER_TOML)
 
 .PHONY: power-sources
 power-sources:
@@ -349,36 +350,75 @@ check-power-sources:
 # ============================================================================
 
 # Each stage is its own make call, because ORFS must not run stages side by
-# side. The unit waits for the lane's final views, and its sign-off for the
-# lane's own run, which the check levels reads. Every check runs even after
+# side. The lane is built first. Its sign-off then runs beside the unit's
+# stages: release 1.0's unit, which is the ECO's start, and ECO 1 on it. The
+# ECO'd unit, which ships, is signed off once the lane's run is done, since
+# its check levels reads the lane's report. Every check runs even after
 # another has failed, and the target fails if any did.
 LEVEL_STAGES = place cts grt route finish
 
-# Flat timing reads the extraction of each level's own sign-off run
+# Flat timing and the hand-off read the extraction of each level's own
+# sign-off run
 SIGNOFF_LANE = build/signoff/dru_lane
 SIGNOFF_TOP  = build/signoff/dru
+SIGNOFF_ECO  = build/signoff/dru_eco
+
+# The lane's sign-off takes 6 cores beside the unit's 8-thread stages
+SIGNOFF_LANE_CORES ?= 6
 
 .PHONY: signoff
 signoff:
 	$(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-lane &&) true
 	$(MAKE) --no-print-directory views-lane
-	$(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) true
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory lef-lane-antenna
+	rm -rf $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-views-lane
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dru_lane.toml || status=1; \
-	signoff run signoff/dru.toml || status=1; \
+	signoff run -j $(SIGNOFF_LANE_CORES) signoff/dru_lane.toml > build/signoff/dru_lane.log 2>&1 & lane=$$!; \
+	{ $(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) \
+	  $(MAKE) --no-print-directory eco-top && \
+	  $(MAKE) --no-print-directory handoff-views-unit; } || status=1; \
+	wait $$lane || status=1; \
+	cat build/signoff/dru_lane.log; \
+	test $$status -eq 0 || exit 1; \
+	signoff run signoff/dru_eco.toml || status=1; \
+	$(MAKE) --no-print-directory unit-checks || status=1; \
+	exit $$status
+
+# Own checks and hand-off of the unit that ships, after its sign-off
+.PHONY: unit-checks
+unit-checks:
+	status=0; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LANE_DB=$(LANE_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-power-sources || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(ECO_RESULTS)/6_final.odb \
+	  POWER_TOML=$(CURDIR)/signoff/dru_eco.toml || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory -k checks \
-	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing \
+	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  LANE_SPEF_SLOW=$(SIGNOFF_LANE)/parasitics/slow_1p08V_125C.spef \
 	  LANE_SPEF_FAST=$(SIGNOFF_LANE)/parasitics/fast_1p32V_m40C.spef \
-	  TOP_SPEF_SLOW=$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
-	  TOP_SPEF_FAST=$(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	  TOP_SPEF_SLOW=$(SIGNOFF_ECO)/parasitics/slow_1p08V_125C.spef \
+	  TOP_SPEF_FAST=$(SIGNOFF_ECO)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	exit $$status
+
+# Release 1.0's unit, as Run 17 signed it off, after make signoff has built
+# it: its own constraint views, sign-off, checks and hand-off package
+.PHONY: signoff-unit-1.0
+signoff-unit-1.0:
+	$(MAKE) --no-print-directory handoff-views-unit UNIT_RESULTS=$(TOP_RESULTS) \
+	  HANDOFF_VIEWS=$(CURDIR)/build/handoff_views_1.0
+	status=0; \
+	signoff run signoff/dru.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-power-sources || status=1; \
+	$(MAKE) --no-print-directory handoff UNIT_RESULTS=$(TOP_RESULTS) SIGNOFF_UNIT=$(SIGNOFF_TOP) \
+	  HANDOFF_DIR=$(CURDIR)/build/handoff_1.0 HANDOFF_LANE_LEF=$(LANE_RESULTS)/dru_lane.lef || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -72,6 +72,10 @@ top glue           7      0      buffers
 total              3,393  718    flat synthesis of the flow: 3,086
 =================  =====  =====  ============================================
 
+The table gives release 1.0. In release 1.1, ECO 1 adds the bin-center count
+to frame_counters and its held copy and two packet words to status_packer
+(66 flops after synthesis, section 12).
+
 The ports, packets and registers are given in the DRU
 Interface Specification, which this document does not repeat.
 
@@ -333,7 +337,8 @@ config_decoder     decodes configuration packets, holds the registers, takes
                    the snapshot at each frame boundary
 lane_realign       holds the line-start word of each lane until all four lanes
                    have theirs, then passes each lane's words as they come
-frame_counters     invalid and filled result words per frame
+frame_counters     invalid and filled result words per frame, and from
+                   release 1.1 bin-center words
 status_packer      FRAME, BIST and CONFIG packets in free out0 cycles
 bist_controller    March C- on all 20 memories in parallel, one pass or fail
                    bit per memory
@@ -601,7 +606,9 @@ The ECO is a scripted stage (make eco-top) on the routed unit of release 1.0,
    (the others are held with dont_touch), first on estimated wires and then
    in four rounds on the routed ECO's own extraction (eco_extract.tcl,
    eco_repair.tcl). A cell of the start may be sized in place only where the
-   larger cell fits.
+   larger cell fits. The repair holds the changed nets to a slew of 1.0 ns,
+   the lane's limit, because at the kit's 2.5 ns a new gate could drive a
+   long wire into a register of the start with 1.5 ns at its D pin.
 8. Only the nets whose pins changed are routed again, incrementally, with
    antenna repair. The lane's pins carry the antenna areas of its hand-off
    LEF, so the lane inputs are checked too. Fill is placed again.
@@ -621,3 +628,17 @@ the word buffer's selects, the ties of the held copy and nine leaf buffers).
 The lanes are not touched: the same abstract, Liberty, GDS and instances in
 the same places. Only their pins in the ECO's database carry the antenna
 areas of the lane's hand-off LEF, which the release 1.0 database lacks.
+
+12.4 Hand-off of release 1.1
+----------------------------
+
+The unit that ships is the ECO'd unit. make handoff takes its GDS, netlist
+and constraints per mode from the ECO's database, and its SPEF per corner
+from the ECO's sign-off run. The lane's views are those of release 1.0,
+except that the LEF carries the antenna areas of the lane's pins, and
+make handoff-check shows that the LEF differs from the abstract that the
+unit flow reads in those lines alone. The unit's written constraints differ
+from release 1.0's only in the register named as reference pin of the port
+delays, the one whose clock arrival is nearest the mean, which the new
+registers moved. Release 1.0's constraint views and pin order are kept
+under handoff/release_1.0 for its own sign-off (make signoff-unit-1.0).

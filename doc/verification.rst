@@ -349,12 +349,27 @@ word_shift_short        the word buffer shifts five words only     10 of 12
 Two of the faults are caught by long_frame alone, since no other case comes
 near 2^20 bin-center words in a frame.
 
-The sign-off draw of mutants on the patched sources leaves one survivor in
-control logic, the load condition of status_packer's held bin-center count
-(center_count_q) inverted. The mutant loads the count in every cycle but
-that of the FRAME request, so it keeps the reported frame's count for one
-cycle and then follows the new frame's. The packet is loaded in that cycle
-unless another packet is still leaving, and no case
-can queue a FRAME packet then, because status requests are kept at least 40
-cycles apart and every packet has left well within that time. The held frame
+The sign-off draws of mutants on the patched sources catch every mutant
+drawn, and none of them draws the load condition of status_packer's held
+bin-center count (center_count_q). That condition inverted by hand passes
+all twelve runs of the patched bench. The inverted register loads in every
+cycle but that of the FRAME request, so it keeps the reported frame's count
+for one cycle and then follows the new frame's. The FRAME packet is loaded
+in the request cycle unless another packet is still leaving, and no stimulus
+within the interface rules can make it wait.
+
+The last packet word before a frame comes at least two cycles before stripe
+0's first pixel of the next frame (N0), because packet words on stripe 0 are
+allowed only between lines. The FRAME request follows the line-start word
+at N0 + 15 at the earliest, 17 cycles after the last READBACK. Result words
+of the old frame hold back a CONFIG packet for at most one cycle, because the
+other stripes start their next lines at least two line lengths earlier, and
+a BIST packet leaves at least 48 cycles before the next FRAME request. Probe
+cases with the 40-cycle spacing of status requests turned off found the
+packet buffer empty at every FRAME request, also for two READBACKs at N0 - 4
+and N0 - 2 and for six READBACKs six cycles apart. Only a READBACK put inside
+stripe 0's first line, which the interface forbids, made the FRAME packet
+wait (9 cycles), and the bench then failed the mutant on the bin-center
+count (expected 503, read 5). The mutant is therefore unobservable at the
+ports under legal stimulus, and no test is added for it. The held frame
 number, invalid and filled counts have the same load condition.

@@ -114,6 +114,13 @@ proc ::eco_repair {tag setup_margin hold_margin {paths 0}} {
   }
   puts "ECO $tag: [dict size $changed] nets open to repair ($opened on near paths), [llength $held] held"
 
+  # The unit's constraints leave the slew at the kit's 2.5 ns. A new gate
+  # that drives a long wire into a register of the start then passes repair
+  # with 1.5 ns at the D pin and costs over a nanosecond of setup that the
+  # resizer can't win back once the net is routed. The ECO's repair holds
+  # its open nets to the lane's 1.0 ns instead, so that such a wire gets a
+  # buffer on its first round; the unit's constraints are not changed.
+  set_max_transition 1.0 [current_design]
   repair_design -slew_margin 20 -cap_margin 10
   set gasp [expr {$paths ? {} : {-skip_last_gasp}}]
 

@@ -3,8 +3,18 @@
 # ============================================================================
 
 # Every folder and input can be given on the command line, for example a
-# finished run kept elsewhere: make handoff LANE_RESULTS=... TOP_RESULTS=...
-# SIGNOFF_LANE=... SIGNOFF_TOP=... HANDOFF_DIR=...
+# finished run kept elsewhere: make handoff LANE_RESULTS=... UNIT_RESULTS=...
+# SIGNOFF_LANE=... SIGNOFF_UNIT=... HANDOFF_DIR=...
+#
+# The unit that ships is the ECO'd unit of release 1.1: its GDS, netlist,
+# SPEF and constraints come from the ECO's database and the ECO's own
+# sign-off run. Release 1.0's package is written with
+# make handoff UNIT_RESULTS=$(TOP_RESULTS) SIGNOFF_UNIT=$(SIGNOFF_TOP).
+# The lane's views are those of release 1.0, with the antenna areas on the
+# pins of its LEF (make lef-lane-antenna).
+UNIT_RESULTS ?= $(ECO_RESULTS)
+SIGNOFF_UNIT ?= $(SIGNOFF_ECO)
+HANDOFF_LANE_LEF ?= $(LANE_RESULTS)/dru_lane_antenna.lef
 
 HANDOFF_DIR       ?= $(CURDIR)/build/handoff
 HANDOFF_VIEWS     ?= $(CURDIR)/build/handoff_views
@@ -53,15 +63,26 @@ handoff_sdc = HANDOFF_LIBERTY="$(3)" HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(
   || { tail -20 $(HANDOFF_LOGS)/write_sdc_$(1)_$(4).log; false; }
 
 # Sign-off compares the committed text views with these, so they are
-# written before sign-off runs, from the final databases alone
-.PHONY: handoff-views
+# written before sign-off runs, from the final databases alone. The lane's
+# views can be written as soon as the lane is finished, so that its sign-off
+# runs beside the unit's stages.
+.PHONY: handoff-views handoff-views-lane handoff-views-unit
 handoff-views:
 	rm -rf $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF_VIEWS)/dru_lane $(HANDOFF_VIEWS)/dru $(HANDOFF_LOGS)
-	cp $(LANE_RESULTS)/dru_lane.lef $(HANDOFF_CORNERS:%=$(LANE_RESULTS)/dru_lane_%.lib) $(HANDOFF_VIEWS)/dru_lane/
+	$(MAKE) --no-print-directory handoff-views-lane handoff-views-unit
+
+handoff-views-lane:
+	rm -rf $(HANDOFF_VIEWS)/dru_lane
+	mkdir -p $(HANDOFF_VIEWS)/dru_lane $(HANDOFF_LOGS)
+	cp $(HANDOFF_LANE_LEF) $(HANDOFF_VIEWS)/dru_lane/dru_lane.lef
+	cp $(HANDOFF_CORNERS:%=$(LANE_RESULTS)/dru_lane_%.lib) $(HANDOFF_VIEWS)/dru_lane/
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,dru_lane,$(LANE_RESULTS),$(LANE_HANDOFF_LIBERTY),$(mode)) &&) true
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,dru,$(TOP_RESULTS),$(TOP_HANDOFF_LIBERTY),$(mode)) &&) true
-	PIN_ORDER_ROOT=$(CURDIR) PIN_ORDER_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+
+handoff-views-unit:
+	rm -rf $(HANDOFF_VIEWS)/dru $(HANDOFF_VIEWS)/pin_order.txt
+	mkdir -p $(HANDOFF_VIEWS)/dru $(HANDOFF_LOGS)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,dru,$(UNIT_RESULTS),$(TOP_HANDOFF_LIBERTY),$(mode)) &&) true
+	PIN_ORDER_ROOT=$(CURDIR) PIN_ORDER_TOP_DB=$(UNIT_RESULTS)/6_final.odb \
 	  PIN_ORDER_LANE_DB=$(LANE_RESULTS)/6_final.odb PIN_ORDER_OUT=$(HANDOFF_VIEWS)/pin_order.txt \
 	  timeout 600 openroad -exit -no_init -threads 4 $(HANDOFF_SCRIPTS)/pin_order.tcl \
 	  > $(HANDOFF_LOGS)/pin_order.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/pin_order.log; false; }
@@ -80,10 +101,10 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_VIEWS=$(HANDOFF_DIR)
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_DIR)/dru_lane/dru_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF_DIR)/dru_lane/dru_lane.v
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/dru/dru.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/dru/dru.v
+	cp $(UNIT_RESULTS)/6_final.gds $(HANDOFF_DIR)/dru/dru.gds
+	cp $(UNIT_RESULTS)/6_final.v $(HANDOFF_DIR)/dru/dru.v
 	grep -q "^ *dru_lane " $(HANDOFF_DIR)/dru/dru.v
-	for level in dru_lane:$(SIGNOFF_LANE) dru:$(SIGNOFF_TOP); do \
+	for level in dru_lane:$(SIGNOFF_LANE) dru:$(SIGNOFF_UNIT); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    found=($${level#*:}/parasitics/$${corner}_*.spef); \
 	    if [ $${#found[@]} -ne 1 ] || [ ! -s "$${found[0]}" ]; then \
@@ -123,11 +144,24 @@ TOP_SDC_CHECK   = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --top dru --netlist $(
                   --lef $(HANDOFF_KIT_LEF) $(HANDOFF_LANE)/dru_lane.lef \
                   --liberty $(HANDOFF_STDCELL) $(HANDOFF_LANE)/dru_lane_slow.lib
 
+# The lane's hand-off LEF is the abstract that the unit flow reads, with
+# antenna areas added on its pins and nothing else changed
+HANDOFF_LEF_BASE ?= $(LANE_RESULTS)/dru_lane.lef
+LEF_BASE_CHECK = lef_base_check() { \
+  if ! grep -q "ANTENNAGATEAREA" $$1; then echo "FAIL lef_base: $$1 has no ANTENNAGATEAREA"; return 1; fi; \
+  if grep -v -E "^ *ANTENNA(MODEL|GATEAREA|DIFFAREA) " $$1 | cmp -s - $(HANDOFF_LEF_BASE); then \
+    echo "PASS lef_base: $$1 is $(HANDOFF_LEF_BASE) with $$(grep -c "ANTENNAGATEAREA" $$1) antenna gate areas added"; \
+  else \
+    grep -v -E "^ *ANTENNA(MODEL|GATEAREA|DIFFAREA) " $$1 | diff - $(HANDOFF_LEF_BASE) | head -6; \
+    echo "FAIL lef_base: $$1 differs from $(HANDOFF_LEF_BASE) in more than its antenna areas"; return 1; \
+  fi; }; lef_base_check
+
 # Every check runs before the target fails
 .PHONY: handoff-check
 handoff-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
+	$(LEF_BASE_CHECK) $(HANDOFF_LANE)/dru_lane.lef | tee $(HANDOFF_CHECKS)/lef_base.log || status=1; \
 	$(PIN_ORDER_CHECK) $(HANDOFF_DIR)/pin_order.txt | tee $(HANDOFF_CHECKS)/pin_order.log || status=1; \
 	$(LEF_CHECK) --lef $(HANDOFF_LANE)/dru_lane.lef | tee $(HANDOFF_CHECKS)/lef.log || status=1; \
 	$(LIBERTY_CHECK) --liberty $(HANDOFF_CORNERS:%=$(HANDOFF_LANE)/dru_lane_%.lib) \
@@ -145,7 +179,22 @@ handoff-check:
 HANDOFF_SELFTEST = $(HANDOFF_CHECKS)/selftest
 
 .PHONY: handoff-selftest
-handoff-selftest: handoff-pin-order-selftest handoff-lef-selftest handoff-liberty-selftest handoff-sdc-selftest
+handoff-selftest: handoff-pin-order-selftest handoff-lef-selftest handoff-liberty-selftest handoff-sdc-selftest \
+                  handoff-lef-base-selftest
+
+# A pin of the hand-off LEF moved by one grid step
+.PHONY: handoff-lef-base-selftest
+handoff-lef-base-selftest:
+	mkdir -p $(HANDOFF_SELFTEST)
+	awk '/^ *PIN pix_valid$$/ {pin = 1} pin && /^ *RECT / && !done {$$2 = $$2 + 0.005; done = 1} {print}' \
+	  $(HANDOFF_LANE)/dru_lane.lef > $(HANDOFF_SELFTEST)/dru_lane_moved.lef
+	! cmp -s $(HANDOFF_LANE)/dru_lane.lef $(HANDOFF_SELFTEST)/dru_lane_moved.lef
+	if $(LEF_BASE_CHECK) $(HANDOFF_SELFTEST)/dru_lane_moved.lef > $(HANDOFF_SELFTEST)/lef_base.log 2>&1; then \
+	  echo "SELFTEST FAIL: the LEF base check passed a moved pin"; exit 1; \
+	fi
+	cat $(HANDOFF_SELFTEST)/lef_base.log
+	grep -q "^FAIL lef_base: .* differs from .* in more than its antenna areas$$" $(HANDOFF_SELFTEST)/lef_base.log
+	@echo "SELFTEST PASS: the LEF base check rejects a pin moved by 5 nm"
 
 # Two pins of stripe 1 swapped
 .PHONY: handoff-pin-order-selftest

@@ -12,6 +12,8 @@ MACRO dru_lane
   PIN bist_addr[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  700.7 0 700.9 0.8 ;
@@ -20,6 +22,8 @@ MACRO dru_lane
   PIN bist_addr[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  705.5 0 705.7 0.8 ;
@@ -28,6 +32,8 @@ MACRO dru_lane
   PIN bist_addr[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  710.3 0 710.5 0.8 ;
@@ -36,6 +42,8 @@ MACRO dru_lane
   PIN bist_addr[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  715.1 0 715.3 0.8 ;
@@ -44,6 +52,8 @@ MACRO dru_lane
   PIN bist_addr[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  719.9 0 720.1 0.8 ;
@@ -52,6 +62,8 @@ MACRO dru_lane
   PIN bist_addr[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  724.7 0 724.9 0.8 ;
@@ -60,6 +72,8 @@ MACRO dru_lane
   PIN bist_addr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  729.5 0 729.7 0.8 ;
@@ -68,6 +82,8 @@ MACRO dru_lane
   PIN bist_addr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  734.3 0 734.5 0.8 ;
@@ -76,6 +92,8 @@ MACRO dru_lane
   PIN bist_addr[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  739.1 0 739.3 0.8 ;
@@ -84,6 +102,8 @@ MACRO dru_lane
   PIN bist_clear
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  748.7 0 748.9 0.8 ;
@@ -92,6 +112,8 @@ MACRO dru_lane
   PIN bist_data
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  743.9 0 744.1 0.8 ;
@@ -100,6 +122,8 @@ MACRO dru_lane
   PIN bist_enable
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  676.7 0 676.9 0.8 ;
@@ -108,6 +132,7 @@ MACRO dru_lane
   PIN bist_fail[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  753.5 0 753.7 0.8 ;
@@ -116,6 +141,7 @@ MACRO dru_lane
   PIN bist_fail[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  758.3 0 758.5 0.8 ;
@@ -124,6 +150,7 @@ MACRO dru_lane
   PIN bist_fail[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  763.1 0 763.3 0.8 ;
@@ -132,6 +159,7 @@ MACRO dru_lane
   PIN bist_fail[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  767.9 0 768.1 0.8 ;
@@ -140,6 +168,7 @@ MACRO dru_lane
   PIN bist_fail[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  772.7 0 772.9 0.8 ;
@@ -148,6 +177,8 @@ MACRO dru_lane
   PIN bist_hold
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  681.5 0 681.7 0.8 ;
@@ -156,6 +187,8 @@ MACRO dru_lane
   PIN bist_mem_enable
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  686.3 0 686.5 0.8 ;
@@ -164,6 +197,8 @@ MACRO dru_lane
   PIN bist_read
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  695.9 0 696.1 0.8 ;
@@ -172,6 +207,8 @@ MACRO dru_lane
   PIN bist_write
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  691.1 0 691.3 0.8 ;
@@ -180,6 +217,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  542.3 0 542.5 0.8 ;
@@ -188,6 +227,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  547.1 0 547.3 0.8 ;
@@ -196,6 +237,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  551.9 0 552.1 0.8 ;
@@ -204,6 +247,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  556.7 0 556.9 0.8 ;
@@ -212,6 +257,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  561.5 0 561.7 0.8 ;
@@ -220,6 +267,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  566.3 0 566.5 0.8 ;
@@ -228,6 +277,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  571.1 0 571.3 0.8 ;
@@ -236,6 +287,8 @@ MACRO dru_lane
   PIN cfg_band_ref0[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  575.9 0 576.1 0.8 ;
@@ -244,6 +297,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  580.7 0 580.9 0.8 ;
@@ -252,6 +307,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  585.5 0 585.7 0.8 ;
@@ -260,6 +317,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  590.3 0 590.5 0.8 ;
@@ -268,6 +327,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  595.1 0 595.3 0.8 ;
@@ -276,6 +337,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  599.9 0 600.1 0.8 ;
@@ -284,6 +347,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  604.7 0 604.9 0.8 ;
@@ -292,6 +357,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  609.5 0 609.7 0.8 ;
@@ -300,6 +367,8 @@ MACRO dru_lane
   PIN cfg_band_ref1[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  614.3 0 614.5 0.8 ;
@@ -308,6 +377,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  503.9 0 504.1 0.8 ;
@@ -316,6 +387,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  508.7 0 508.9 0.8 ;
@@ -324,6 +397,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  513.5 0 513.7 0.8 ;
@@ -332,6 +407,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  518.3 0 518.5 0.8 ;
@@ -340,6 +417,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  523.1 0 523.3 0.8 ;
@@ -348,6 +427,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  527.9 0 528.1 0.8 ;
@@ -356,6 +437,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  532.7 0 532.9 0.8 ;
@@ -364,6 +447,8 @@ MACRO dru_lane
   PIN cfg_band_threshold[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  537.5 0 537.7 0.8 ;
@@ -372,6 +457,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  619.1 0 619.3 0.8 ;
@@ -380,6 +467,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  667.1 0 667.3 0.8 ;
@@ -388,6 +477,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  671.9 0 672.1 0.8 ;
@@ -396,6 +487,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  623.9 0 624.1 0.8 ;
@@ -404,6 +497,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  628.7 0 628.9 0.8 ;
@@ -412,6 +507,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  633.5 0 633.7 0.8 ;
@@ -420,6 +517,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  638.3 0 638.5 0.8 ;
@@ -428,6 +527,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  643.1 0 643.3 0.8 ;
@@ -436,6 +537,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  647.9 0 648.1 0.8 ;
@@ -444,6 +547,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  652.7 0 652.9 0.8 ;
@@ -452,6 +557,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  657.5 0 657.7 0.8 ;
@@ -460,6 +567,8 @@ MACRO dru_lane
   PIN cfg_class_thresholds[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  662.3 0 662.5 0.8 ;
@@ -468,6 +577,8 @@ MACRO dru_lane
   PIN cfg_first_own[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  436.7 0 436.9 0.8 ;
@@ -476,6 +587,8 @@ MACRO dru_lane
   PIN cfg_first_own[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  441.5 0 441.7 0.8 ;
@@ -484,6 +597,8 @@ MACRO dru_lane
   PIN cfg_first_own[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  446.3 0 446.5 0.8 ;
@@ -492,6 +607,8 @@ MACRO dru_lane
   PIN cfg_first_own[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  451.1 0 451.3 0.8 ;
@@ -500,6 +617,8 @@ MACRO dru_lane
   PIN cfg_first_own[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  455.9 0 456.1 0.8 ;
@@ -508,6 +627,8 @@ MACRO dru_lane
   PIN cfg_min_weight[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  460.7 0 460.9 0.8 ;
@@ -516,6 +637,8 @@ MACRO dru_lane
   PIN cfg_min_weight[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  465.5 0 465.7 0.8 ;
@@ -524,6 +647,8 @@ MACRO dru_lane
   PIN cfg_min_weight[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  470.3 0 470.5 0.8 ;
@@ -532,6 +657,8 @@ MACRO dru_lane
   PIN cfg_min_weight[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  475.1 0 475.3 0.8 ;
@@ -540,6 +667,8 @@ MACRO dru_lane
   PIN cfg_min_weight[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  479.9 0 480.1 0.8 ;
@@ -548,6 +677,8 @@ MACRO dru_lane
   PIN cfg_min_weight[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  484.7 0 484.9 0.8 ;
@@ -556,6 +687,8 @@ MACRO dru_lane
   PIN cfg_min_weight[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  489.5 0 489.7 0.8 ;
@@ -564,6 +697,9 @@ MACRO dru_lane
   PIN cfg_min_weight[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  494.3 0 494.5 0.8 ;
@@ -572,6 +708,8 @@ MACRO dru_lane
   PIN cfg_min_weight[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  499.1 0 499.3 0.8 ;
@@ -580,6 +718,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  393.5 0 393.7 0.8 ;
@@ -588,6 +728,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  398.3 0 398.5 0.8 ;
@@ -596,6 +738,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  403.1 0 403.3 0.8 ;
@@ -604,6 +748,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  407.9 0 408.1 0.8 ;
@@ -612,6 +758,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  412.7 0 412.9 0.8 ;
@@ -620,6 +768,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  417.5 0 417.7 0.8 ;
@@ -628,6 +778,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  422.3 0 422.5 0.8 ;
@@ -636,6 +788,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  427.1 0 427.3 0.8 ;
@@ -644,6 +798,8 @@ MACRO dru_lane
   PIN cfg_stripe_width[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  431.9 0 432.1 0.8 ;
@@ -652,6 +808,8 @@ MACRO dru_lane
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 1.4508 ;
     PORT
       LAYER Metal2 ;
         RECT  825.5 0 825.7 0.8 ;
@@ -660,6 +818,8 @@ MACRO dru_lane
   PIN pix_confidence[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  67.1 0 67.3 0.8 ;
@@ -668,6 +828,8 @@ MACRO dru_lane
   PIN pix_confidence[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  71.9 0 72.1 0.8 ;
@@ -676,6 +838,8 @@ MACRO dru_lane
   PIN pix_confidence[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  76.7 0 76.9 0.8 ;
@@ -684,6 +848,8 @@ MACRO dru_lane
   PIN pix_confidence[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  81.5 0 81.7 0.8 ;
@@ -692,6 +858,8 @@ MACRO dru_lane
   PIN pix_disparity[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  23.9 0 24.1 0.8 ;
@@ -700,6 +868,8 @@ MACRO dru_lane
   PIN pix_disparity[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  28.7 0 28.9 0.8 ;
@@ -708,6 +878,8 @@ MACRO dru_lane
   PIN pix_disparity[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  33.5 0 33.7 0.8 ;
@@ -716,6 +888,8 @@ MACRO dru_lane
   PIN pix_disparity[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  38.3 0 38.5 0.8 ;
@@ -724,6 +898,8 @@ MACRO dru_lane
   PIN pix_disparity[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  43.1 0 43.3 0.8 ;
@@ -732,6 +908,8 @@ MACRO dru_lane
   PIN pix_disparity[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  47.9 0 48.1 0.8 ;
@@ -740,6 +918,8 @@ MACRO dru_lane
   PIN pix_disparity[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  52.7 0 52.9 0.8 ;
@@ -748,6 +928,8 @@ MACRO dru_lane
   PIN pix_disparity[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  57.5 0 57.7 0.8 ;
@@ -756,6 +938,8 @@ MACRO dru_lane
   PIN pix_disparity[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  62.3 0 62.5 0.8 ;
@@ -764,6 +948,8 @@ MACRO dru_lane
   PIN pix_frame_start
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  129.5 0 129.7 0.8 ;
@@ -772,6 +958,8 @@ MACRO dru_lane
   PIN pix_guide[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  86.3 0 86.5 0.8 ;
@@ -780,6 +968,8 @@ MACRO dru_lane
   PIN pix_guide[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  91.1 0 91.3 0.8 ;
@@ -788,6 +978,8 @@ MACRO dru_lane
   PIN pix_guide[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  95.9 0 96.1 0.8 ;
@@ -796,6 +988,8 @@ MACRO dru_lane
   PIN pix_guide[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  100.7 0 100.9 0.8 ;
@@ -804,6 +998,8 @@ MACRO dru_lane
   PIN pix_guide[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  105.5 0 105.7 0.8 ;
@@ -812,6 +1008,8 @@ MACRO dru_lane
   PIN pix_guide[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  110.3 0 110.5 0.8 ;
@@ -820,6 +1018,8 @@ MACRO dru_lane
   PIN pix_guide[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  115.1 0 115.3 0.8 ;
@@ -828,6 +1028,8 @@ MACRO dru_lane
   PIN pix_guide[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  119.9 0 120.1 0.8 ;
@@ -836,6 +1038,8 @@ MACRO dru_lane
   PIN pix_line_start
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  124.7 0 124.9 0.8 ;
@@ -844,6 +1048,8 @@ MACRO dru_lane
   PIN pix_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  19.1 0 19.3 0.8 ;
@@ -852,6 +1058,7 @@ MACRO dru_lane
   PIN res_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1137.5 0 1137.7 0.8 ;
@@ -860,6 +1067,7 @@ MACRO dru_lane
   PIN res_data[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1185.5 0 1185.7 0.8 ;
@@ -868,6 +1076,7 @@ MACRO dru_lane
   PIN res_data[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1190.3 0 1190.5 0.8 ;
@@ -876,6 +1085,7 @@ MACRO dru_lane
   PIN res_data[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1195.1 0 1195.3 0.8 ;
@@ -884,6 +1094,7 @@ MACRO dru_lane
   PIN res_data[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1199.9 0 1200.1 0.8 ;
@@ -892,6 +1103,7 @@ MACRO dru_lane
   PIN res_data[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1204.7 0 1204.9 0.8 ;
@@ -900,6 +1112,7 @@ MACRO dru_lane
   PIN res_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1142.3 0 1142.5 0.8 ;
@@ -908,6 +1121,7 @@ MACRO dru_lane
   PIN res_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1147.1 0 1147.3 0.8 ;
@@ -916,6 +1130,7 @@ MACRO dru_lane
   PIN res_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  1151.9 0 1152.1 0.8 ;
@@ -924,6 +1139,7 @@ MACRO dru_lane
   PIN res_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1156.7 0 1156.9 0.8 ;
@@ -932,6 +1148,7 @@ MACRO dru_lane
   PIN res_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1161.5 0 1161.7 0.8 ;
@@ -940,6 +1157,7 @@ MACRO dru_lane
   PIN res_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1166.3 0 1166.5 0.8 ;
@@ -948,6 +1166,7 @@ MACRO dru_lane
   PIN res_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1171.1 0 1171.3 0.8 ;
@@ -956,6 +1175,7 @@ MACRO dru_lane
   PIN res_data[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1175.9 0 1176.1 0.8 ;
@@ -964,6 +1184,7 @@ MACRO dru_lane
   PIN res_data[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1180.7 0 1180.9 0.8 ;
@@ -972,6 +1193,7 @@ MACRO dru_lane
   PIN res_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  1132.7 0 1132.9 0.8 ;
@@ -980,6 +1202,8 @@ MACRO dru_lane
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  830.3 0 830.5 0.8 ;
@@ -988,6 +1212,8 @@ MACRO dru_lane
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 1.4508 ;
     PORT
       LAYER Metal2 ;
         RECT  815.9 0 816.1 0.8 ;
@@ -996,6 +1222,8 @@ MACRO dru_lane
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  777.5 0 777.7 0.8 ;
@@ -1004,6 +1232,8 @@ MACRO dru_lane
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  782.3 0 782.5 0.8 ;
@@ -1012,6 +1242,8 @@ MACRO dru_lane
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.3146 ;
     PORT
       LAYER Metal2 ;
         RECT  787.1 0 787.3 0.8 ;
@@ -1020,6 +1252,8 @@ MACRO dru_lane
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.3146 ;
     PORT
       LAYER Metal2 ;
         RECT  791.9 0 792.1 0.8 ;
@@ -1028,6 +1262,7 @@ MACRO dru_lane
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  796.7 0 796.9 0.8 ;
@@ -1036,6 +1271,7 @@ MACRO dru_lane
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  801.5 0 801.7 0.8 ;
@@ -1044,6 +1280,7 @@ MACRO dru_lane
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  806.3 0 806.5 0.8 ;
@@ -1052,6 +1289,7 @@ MACRO dru_lane
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  811.1 0 811.3 0.8 ;
@@ -1060,6 +1298,8 @@ MACRO dru_lane
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.4069 ;
     PORT
       LAYER Metal2 ;
         RECT  820.7 0 820.9 0.8 ;
