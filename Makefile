@@ -398,7 +398,7 @@ unit-checks:
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory -k checks \
 	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	  SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_BENCH=$(CURDIR)/$(ECO_SRC)/tb || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  LANE_SPEF_SLOW=$(SIGNOFF_LANE)/parasitics/slow_1p08V_125C.spef \

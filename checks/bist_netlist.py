@@ -15,6 +15,7 @@ BIST_LIMIT = 6000
 BIST_MARCH = 5120
 LANES      = 4
 MEMORIES   = ["hist0", "hist1", "hist2", "hist3", "row_store"]
+BENCH_FILES = ["dru_fault_pkg.sv", "sram_macro_model.sv", "dru_tb.sv"]
 
 # Each run with the macros whose fail bit the BIST packets must carry
 RUNS = [
@@ -96,6 +97,8 @@ def main():
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--bench", default=os.path.join(simulate.ROOT, "tb"),
+                        help="testbench folder, for example the patched copy's of an ECO")
     arguments = parser.parse_args()
 
     folder = os.path.abspath(arguments.out)
@@ -104,14 +107,19 @@ def main():
     try:
         simulate.require(arguments.top_netlist, arguments.lane_netlist)
         errors += check_names(arguments.top_netlist, arguments.lane_netlist)
-        files = [os.path.join(simulate.ROOT, "tb/dru_fault_pkg.sv"),
-                 os.path.join(simulate.ROOT, "tb/sram_macro_model.sv"),
+        # The bench reads the design's package for its sizes
+        bench = os.path.abspath(arguments.bench)
+        package = os.path.join(os.path.dirname(bench), "rtl/common/dru_pkg.sv")
+        simulate.require(package, *(os.path.join(bench, name) for name in BENCH_FILES))
+        files = [package,
+                 os.path.join(bench, "dru_fault_pkg.sv"),
+                 os.path.join(bench, "sram_macro_model.sv"),
                  simulate.cell_models(folder),
                  os.path.join(simulate.CHECKS, "clock_gate_cells.sv"),
                  os.path.abspath(arguments.top_netlist),
                  os.path.abspath(arguments.lane_netlist),
                  os.path.join(simulate.CHECKS, "bist_monitor.sv"),
-                 os.path.join(simulate.ROOT, "tb/dru_tb.sv")]
+                 os.path.join(bench, "dru_tb.sv")]
         binary = simulate.verilator(folder, "dru_tb", files, [])
     except (simulate.RunError, netlist.NetlistError) as error:
         print(f"ERROR: {error}")
@@ -120,6 +128,7 @@ def main():
 
     print(f"Top netlist  {arguments.top_netlist}")
     print(f"Lane netlist {arguments.lane_netlist}")
+    print(f"Testbench    {arguments.bench}")
     print()
     summary = []
     for name, plusargs, expected in RUNS:

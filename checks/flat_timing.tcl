@@ -198,6 +198,6 @@ report_check_types -max_delay -min_delay -recovery -removal -min_pulse_width \
   -violators -format slack_only                   > $reports/violators.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/electrical.rpt
-report_parasitic_annotation                       > $reports/annotation.rpt
+report_parasitic_annotation -report_unannotated   > $reports/annotation.rpt
 
 puts "flat_timing: $mode done"

@@ -74,3 +74,21 @@ eco-route:
 eco-finish:
 	$(ECO_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory LEVEL_RUN='$(ECO_ORFS) run RUN_SCRIPT' STAGE=6_final stage-timing
+
+# ----------------------------------------------------------------------------
+# Picture of the changed part of the top's strip
+# ----------------------------------------------------------------------------
+
+# The start's DEF gives the places of the removed cells
+ECO_PICTURE_DBS = start:$(TOP_RESULTS)/6_final.odb eco:$(ECO_RESULTS)/6_final.odb
+
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p $(PICTURE_WORK) runs/img
+	$(foreach database,$(ECO_PICTURE_DBS),PICTURE_DB=$(lastword $(subst :, ,$(database))) \
+	  PICTURE_DEF=$(PICTURE_WORK)/dru_$(firstword $(subst :, ,$(database))).def \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(CHECKS)/layout_picture.tcl &&) true
+	klayout -zz -r $(SRC)/flow/eco/strip_picture.py -rd def_file=$(PICTURE_WORK)/dru_eco.def \
+	  -rd start_def=$(PICTURE_WORK)/dru_start.def -rd lef_files="$(PICTURE_LEFS) $(LANE_RESULTS)/dru_lane.lef" \
+	  -rd added=$(ECO_REPORTS)/eco_added.txt -rd removed=$(ECO_REPORTS)/eco_removed.txt \
+	  -rd out_file=runs/img/dru_eco_strip.png
