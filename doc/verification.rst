@@ -373,3 +373,10 @@ wait (9 cycles), and the bench then failed the mutant on the bin-center
 count (expected 503, read 5). The mutant is therefore unobservable at the
 ports under legal stimulus, and no test is added for it. The held frame
 number, invalid and filled counts have the same load condition.
+
+The own checks run on the ECO'd netlist as on release 1.0's (make
+unit-checks). bist_netlist then builds the patched testbench, whose FRAME
+packets have seven words, so that the BIST runs' status packets are checked
+against the changed unit. With the release 1.0 testbench the run bist fails
+on the ECO'd netlist, which sends words 5 and 6 of a FRAME packet where that
+testbench expects the next packet's header (expected 0x1001, read 0x0988).
