@@ -378,10 +378,9 @@ signoff:
 	signoff run -j $(SIGNOFF_LANE_CORES) signoff/dru_lane.toml > build/signoff/dru_lane.log 2>&1 & lane=$$!; \
 	{ $(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) \
 	  $(MAKE) --no-print-directory eco-top && \
-	  $(MAKE) --no-print-directory handoff-views-unit; } || status=1; \
+	  $(MAKE) --no-print-directory handoff-views-unit; } || { wait $$lane; exit 1; }; \
 	wait $$lane || status=1; \
 	cat build/signoff/dru_lane.log; \
-	test $$status -eq 0 || exit 1; \
 	signoff run signoff/dru_eco.toml || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
 	exit $$status
