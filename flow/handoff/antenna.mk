@@ -21,12 +21,17 @@ ANTENNA_RUN    = timeout 600 openroad -exit -no_init -no_splash -threads 1 -pyth
 
 # The routed database, not the final netlist, because the netlist leaves out
 # the antenna diodes that the router placed on the port nets
+# The LEF is replaced only when its content changes, because the ECO and
+# the lane's sign-off may read it while make signoff calls this again
 .PHONY: lef-lane-antenna
 lef-lane-antenna:
 	mkdir -p $(dir $(ANTENNA_LANE_OUT)) $(ANTENNA_LOGS)
-	$(ANTENNA_RUN) --lef $(ANTENNA_LANE_LEF) --out $(ANTENNA_LANE_OUT) > $(ANTENNA_LOGS)/antenna_lef.log 2>&1 \
+	rm -f $(ANTENNA_LANE_OUT).new
+	$(ANTENNA_RUN) --lef $(ANTENNA_LANE_LEF) --out $(ANTENNA_LANE_OUT).new > $(ANTENNA_LOGS)/antenna_lef.log 2>&1 \
 	  || { tail -20 $(ANTENNA_LOGS)/antenna_lef.log; false; }
 	tail -1 $(ANTENNA_LOGS)/antenna_lef.log
+	cmp -s $(ANTENNA_LANE_OUT).new $(ANTENNA_LANE_OUT) || mv $(ANTENNA_LANE_OUT).new $(ANTENNA_LANE_OUT)
+	rm -f $(ANTENNA_LANE_OUT).new
 
 # ----------------------------------------------------------------------------
 # Selftest: a LEF pin that the lane lacks
