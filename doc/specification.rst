@@ -625,7 +625,12 @@ old cone, each listed. Its goals are no moved cell and at most 700 added
 cells, twice the estimate of 350 that was made from the RTL change (72
 flops, a 21-bit saturating counter with its four-input step, the held copy,
 the word buffer's selects, the ties of the held copy and nine leaf buffers).
-The lanes are not touched: the same abstract, Liberty, GDS and instances in
+In Run E2 the ECO added 688 cells (66 scan flops, 296 logic cells, 198
+buffers and inverters, 82 tap buffers, 21 ties, 9 clock leaf buffers and 16
+antenna diodes), removed 37 and sized 36 cells of the start in place. Most
+of them sit in the strip at x = 1900 to 2300 um, beside the status packer's
+word buffer, and at x = 2500 to 2700 um, where the bin-center count and its
+held copy are placed. The lanes are not touched: the same abstract, Liberty, GDS and instances in
 the same places. Only their pins in the ECO's database carry the antenna
 areas of the lane's hand-off LEF, which the release 1.0 database lacks.
 

@@ -80,6 +80,9 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 17     unit   flat timing         +0.229    0.00      +0.053    --        --     --          Run 17
 E1     top    GDS, extracted      -0.061    -0.06     +0.060    0         0      --          Run E1
 E1     top    sign-off, no DRC    -0.061    -0.06     +0.060    --        --     --          Run E1
+E2     top    GDS, extracted      +0.199    0.00      +0.061    0         0      --          Run E2
+E2     top    sign-off            +0.199    0.00      +0.061    --        --     --          Run E2
+E2     unit   flat timing         +0.078    0.00      +0.053    --        --     --          Run E2
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -89,7 +92,8 @@ flow figures of Runs 16 and 17 are the scan enable at the functional period,
 which no sign-off mode times (Run 13, section 2). Run 17 is the rebuild from
 a clean clone after the lane's reset fix, and 17a its first unit, whose
 sign-off was stopped on a clock slew miss. Run E1 is ECO 1 on the routed
-unit of Run 17. The lane's placed utilization was
+unit of Run 17, and Run E2 the same ECO with the slew limit of its repair
+that closed setup. The lane's placed utilization was
 52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

@@ -14,29 +14,47 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status: Release 1.0
+## Status: Release 1.0, ECO 1 signed off, release 1.1 not yet made
 
-This is release 1.0 of the DRU. Its design is commit 2a6ec58 and its figures
-come from Run 17 (runs/17_release_rebuild.rst), built at that commit from a
-clean clone with an empty build folder on 8 threads. Releases are named by
-their commits in the table below.
+This is release 1.0 of the DRU with ECO 1 applied on its routed unit.
+Release 1.0's design is commit 2a6ec58 and its figures come from Run 17
+(runs/17_release_rebuild.rst), built at that commit from a clean clone with
+an empty build folder on 8 threads. Releases are named by their commits in
+the table below.
 
 | Release | Design commit | Figures commit | Run | Change |
 |---|---|---|---|---|
 | 1.0 | 2a6ec58 | 75a2b67 | 17 | first release |
-| 1.1 | not released | | E1 | ECO 1: the FRAME packet's bin-center count (open, see below) |
+| 1.1 | not released | | E2 | ECO 1: the FRAME packet's bin-center count |
 
-ECO 1 is in progress as a scripted ECO on the routed unit of release 1.0
-(specification, section 12, and runs/e1_eco_bin_center.rst). Release 1.0's
-sources and flow are unchanged by it. That a rebuild at the ECO's commit gives
-release 1.0's checksums has not been shown yet.
-The ECO'd unit is not signed off yet. In Run E1 its sign-off without DRC
-passed every check but setup: equivalence with the patched synthesis,
-frozen (no cell of release 1.0 moved, 632 cells added against a bound of
-700), gate simulation, LVS and antennas pass, and one endpoint misses setup
-by 0.061 ns at the slow corner (signoff/pending). Its DRC with the main and
-extra rules, the own checks on the ECO'd unit, its hand-off views and
-`make signoff` as one command have not been run.
+ECO 1 adds the bin-center count to the FRAME packet (DRU Interface
+Specification, section 6.3) as a scripted ECO on the routed unit of release
+1.0 (specification, section 12). The change is one patch in eco/, which
+make applies to a copy of the sources, so release 1.0's sources and flow
+are unchanged. Rebuilt by `make signoff` in a clean clone at commit 9d3b2b2,
+release 1.0's netlists have the checksums of its hand-off manifest and its
+GDS files equal Run 17's by strmcmp (runs/e2_eco_signoff.rst).
+
+The ECO'd unit (Run E2, runs/e2_eco_signoff.rst) passed every check of its
+sign-off configuration signoff/dru_eco.toml that had finished at the time of
+writing: equivalence with the patched synthesis, frozen (no cell of release
+1.0 moved, 688 cells added against a bound of 700, 37 dead cells removed),
+gate simulation, bench, coverage, mutants, faults (8 of 8), placement,
+routing, antennas with the lane's antenna areas, LVS, IR drop (0.62%),
+clocks, electrical and slack: setup +0.199 ns at the slow corner, hold
++0.061 ns at the fast corner. DRC's main rules and every extra rule but the
+latch-up part are clean; the latch-up part was still running when this was
+written, so the ECO'd unit has no SIGNOFF PASS yet. On the ECO'd unit the
+floorplan, IR feed point, bist_isolation, reset_x, bist_netlist (5,170
+cycles), scan_shift (20 chains) and flat timing (setup +0.078 ns, hold
++0.053 ns) checks and the hand-off checks pass. signoff/pending is empty.
+
+The unit that ships from release 1.1 on is the ECO'd unit: `make signoff`
+rebuilds the lane, release 1.0's unit as the ECO's start and the ECO, signs
+off the lane and the ECO'd unit, and runs the own checks and the hand-off on
+it. Release 1.0's unit sign-off is `make signoff-unit-1.0`. Release 1.1
+still needs `make signoff` as one command to finish in a clean clone and
+`signoff run --release` on the lane and the ECO'd unit.
 
 The RTL of both levels is complete at full size and was frozen at commit
 408387c (specification, section 11). One change was made since, for a
@@ -136,7 +154,8 @@ The test command, which CI runs through .ci/run, is:
 
 It runs the model tests, checks that the committed test cases are what the
 generator writes, runs `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, takes the lane through global placement with its placement,
+at both levels and on ECO 1's patched copy of the sources (after its model
+tests), takes the lane through global placement with its placement,
 floorplan and supply checks, places the top with the lane's early views, and
 runs `signoff run --early` on both placed databases, and the BIST isolation
 and reset checks with their selftests.
@@ -147,16 +166,21 @@ Other targets: `make cases` regenerates tests/cases. `make place-lane`, then
 with `-top` take the unit. `make checks` runs the own netlist checks,
 `make check-flat-timing` the flat timing, and `make pictures` and
 `make pictures-final` draw the layout pictures. `make handoff` writes the
-hand-off views into build/handoff and `make handoff-check` checks them.
+hand-off views of the ECO'd unit and the lane into build/handoff and
+`make handoff-check` checks them.
 `make report-port-budgets` gives the worst slack of each port group.
 `make signoff` rebuilds both levels from a clean checkout to GDS and their
-views, writes the text views that sign-off compares, runs `signoff run` on
-the lane and then the unit, and runs the floorplan, IR feed point, netlist,
-hand-off and flat timing checks on the final databases. On 8 threads the lane
-took about 25 minutes to GDS and its views in Run 17, the unit 11 and the
-lane's sign-off 11. The unit's sign-off is most of the run, since its DRC
-takes about four hours, nearly all of it in the extra rules' latch-up part
-(LU.c and LU.c1), which runs flat on one thread (3.8 hours in Run 12).
+views, and then ECO 1: the lane first, whose sign-off then runs beside the
+release 1.0 unit's stages and the ECO (`make eco-top`), then the ECO'd
+unit's sign-off (signoff/dru_eco.toml) and `make unit-checks`, which runs the
+floorplan, IR feed point, netlist, hand-off and flat timing checks on the
+ECO'd unit. `make signoff-unit-1.0` signs off release 1.0's unit and writes
+its package into build/handoff_1.0. `make eco-picture` draws the part of
+the strip that the ECO changed. On 8 threads the lane took about 25 minutes
+to GDS and its views in Run 17, the unit 11, the ECO 16 and the lane's
+sign-off 11. The unit's sign-off is most of the run, since its DRC takes
+about four hours, nearly all of it in the extra rules' latch-up part (LU.c
+and LU.c1), which runs flat on one thread (3.8 hours in Run 12).
 
 ## Layout of the repository
 
@@ -169,6 +193,7 @@ takes about four hours, nearly all of it in the extra rules' latch-up part
 | constraints/ | SDC by level and mode (func, bist, shift) and the flow's SDC |
 | flow/ | Tcl flow library, per-level setup, floorplan and power grid, checks |
 | signoff/ | sign-off configurations, the specification's limits, open items |
-| handoff/ | the text views of the hand-off, generated, which sign-off compares with each rebuild |
+| handoff/ | the text views of the hand-off, generated, which sign-off compares with each rebuild; release 1.0's unit views in handoff/release_1.0 |
+| eco/ | ECO 1: the patch of the RTL, model, testbench and cases, its faults, and its make targets |
 | runs/ | run table, run records and layout pictures |
 | doc/ | specification, interface, review record, integration notes, test plan |
