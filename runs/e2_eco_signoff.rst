@@ -1,9 +1,9 @@
 .. ============================================================================
-.. e2_eco_signoff.rst : Run E2, ECO 1 setup closed, sign-off
+.. e2_eco_signoff.rst : Run E2, ECO 1 closed and signed off
 .. ============================================================================
 
 ==========================================
-Run E2: ECO 1 Setup Closed, Sign-Off
+Run E2: ECO 1 Closed and Signed Off
 ==========================================
 
 Run E2 repeats ECO 1 (specification, section 12) on the Run 17 databases of
@@ -79,8 +79,8 @@ setup, slow corner, func and bist        +0.192 ns     -0.061 ns     +0.199 ns
 hold, fast corner                        +0.057 ns     +0.060 ns     +0.061 ns
 hold, typical corner                     +0.145 ns     +0.145 ns     +0.144 ns
 hold, slow corner                        +0.251 ns     +0.251 ns     +0.250 ns
-clock slew                               118.5 ps      118.5 ps      within 150 ps
-power, workload                          307.19 mW     308.02 mW     not reported
+clock slew                               118.5 ps      118.5 ps      118.5 ps
+power, workload                          307.19 mW     308.02 mW     308.04 mW
 static drop                              0.593%        0.615%        0.62%
 flat timing, setup (slow)                +0.229 ns     --            +0.078 ns
 flat timing, hold (fast)                 +0.053 ns     --            +0.053 ns
@@ -94,16 +94,20 @@ pins is +0.080 ns out of and +0.235 ns into the lanes at the fast corner.
 Sign-off of the ECO'd unit
 ==========================
 
-Every check that had finished when this record was written passed:
-rebuilt, size, design, structure, equivalence against the patched
-synthesis, crossings, frozen (6 of 6), placement, grid, RTL, antenna, bench
-(15 of 15), coverage, parasitics, electrical, slack (60 of 60), macros,
-power, corners, constraints, clocks, exceptions, sdc, routing, gate
-simulation (24 runs), LVS, IR drop (0.62% on VDD) and mutants. DRC's
-main rules (front, back, wells) and the extra rule decks 0, 1, 2, 3 and 5
-gave no marker. The latch-up deck (LU.c and LU.c1), which runs flat on one
-thread, had run for over four hours and was still running, so levels,
-goals, faults and record were not yet reported and the run gave no verdict.
+The run gave SIGNOFF PASS in 266 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 15833 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 115 s
+    SIGNOFF PASS dru_eco: 32 passed; not applicable: lock, record
+
+Every check passed, DRC with the main and extra rules over the lanes in
+place among them (no marker, 4.4 hours, nearly all in the latch-up deck).
+The frozen check's figures are 672 cells added (it does not count the 16
+antenna diodes of eco_added.txt), 37 removed, 36 resized, 0 moved and 1,098
+nets rerouted. Its figures are recorded in runs/signoff.csv under dru_eco.
 
 Own checks and hand-off
 =======================
@@ -154,10 +158,9 @@ beside it.
 Not run
 =======
 
-The E2 sign-off's latch-up DRC and its last items had not finished, so the
-ECO'd unit has no SIGNOFF PASS yet. make signoff at 9d3b2b2 in the clean
-clone was still in the unit's sign-off; its own checks would have run
-bist_netlist with the release 1.0 testbench, which commit 69a9a3f changed.
+make signoff at 9d3b2b2 in the clean clone was still in the unit's
+sign-off at the end of the session and was stopped; its own checks would
+have run bist_netlist with the release 1.0 testbench, which commit 69a9a3f
+changed. make signoff has therefore not passed as one command yet.
 signoff run --release was not run on either level, so release 1.1 is not
-made. The clock slew, power and the frozen check's figures come with the
-run's report, which was not written yet.
+made.

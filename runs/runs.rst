@@ -81,7 +81,7 @@ Run    Level  Stage reached       WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC   
 E1     top    GDS, extracted      -0.061    -0.06     +0.060    0         0      --          Run E1
 E1     top    sign-off, no DRC    -0.061    -0.06     +0.060    --        --     --          Run E1
 E2     top    GDS, extracted      +0.199    0.00      +0.061    0         0      --          Run E2
-E2     top    sign-off            +0.199    0.00      +0.061    --        --     --          Run E2
+E2     top    sign-off            +0.199    0.00      +0.061    --        0      --          Run E2
 E2     unit   flat timing         +0.078    0.00      +0.053    --        --     --          Run E2
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 

@@ -15,6 +15,22 @@ dru,setup_slack_ns,0.192484
 dru,synth_cells,3086
 dru,timed_endpoints,6818
 dru,wire_length_um,843932
+dru_eco,bench_bist_cycles,5170
+dru_eco,bench_latency_cycles,14
+dru_eco,bench_mpixels_per_s,227.8
+dru_eco,cell_area_um2,106351
+dru_eco,core_area_um2,1.01198e+07
+dru_eco,die_area_um2,1.03766e+07
+dru_eco,excepted_endpoints,906
+dru_eco,exceptions,14
+dru_eco,hold_slack_ns,0.060788
+dru_eco,max_delays_ns,48.474
+dru_eco,period_ns,8.474
+dru_eco,power_mw,308.036
+dru_eco,setup_slack_ns,0.199102
+dru_eco,synth_cells,3440
+dru_eco,timed_endpoints,7349
+dru_eco,wire_length_um,940762
 dru_lane,bench_bist_cycles,5170
 dru_lane,bench_latency_cycles,14
 dru_lane,bench_mpixels_per_s,227.8

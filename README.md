@@ -35,19 +35,17 @@ are unchanged. Rebuilt by `make signoff` in a clean clone at commit 9d3b2b2,
 release 1.0's netlists have the checksums of its hand-off manifest and its
 GDS files equal Run 17's by strmcmp (runs/e2_eco_signoff.rst).
 
-The ECO'd unit (Run E2, runs/e2_eco_signoff.rst) passed every check of its
-sign-off configuration signoff/dru_eco.toml that had finished at the time of
-writing: equivalence with the patched synthesis, frozen (no cell of release
-1.0 moved, 688 cells added against a bound of 700, 37 dead cells removed),
-gate simulation, bench, coverage, mutants, faults (8 of 8), placement,
-routing, antennas with the lane's antenna areas, LVS, IR drop (0.62%),
-clocks, electrical and slack: setup +0.199 ns at the slow corner, hold
-+0.061 ns at the fast corner. DRC's main rules and every extra rule but the
-latch-up part are clean; the latch-up part was still running when this was
-written, so the ECO'd unit has no SIGNOFF PASS yet. On the ECO'd unit the
-floorplan, IR feed point, bist_isolation, reset_x, bist_netlist (5,170
-cycles), scan_shift (20 chains) and flat timing (setup +0.078 ns, hold
-+0.053 ns) checks and the hand-off checks pass. signoff/pending is empty.
+The ECO'd unit is signed off in Run E2 (runs/e2_eco_signoff.rst):
+`signoff run signoff/dru_eco.toml --record` gave SIGNOFF PASS (32 passed),
+DRC with the kit's main and extra rules over the lanes in place included.
+Equivalence with the patched synthesis and frozen pass (no cell of release
+1.0 moved, 672 cells added against a bound of 700, 37 dead cells removed),
+setup is +0.199 ns at the slow corner, hold +0.061 ns at the fast corner,
+clock slew 118.5 ps, IR drop 0.62% at 308.0 mW, and the 8 planted faults are
+caught. On the ECO'd unit the floorplan, IR feed point, bist_isolation,
+reset_x, bist_netlist (5,170 cycles), scan_shift (20 chains) and flat timing
+(setup +0.078 ns, hold +0.053 ns) checks and the hand-off checks pass.
+signoff/pending is empty.
 
 The unit that ships from release 1.1 on is the ECO'd unit: `make signoff`
 rebuilds the lane, release 1.0's unit as the ECO's start and the ECO, signs
