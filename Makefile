@@ -410,7 +410,7 @@ unit-checks:
 # it: its own constraint views, sign-off, checks and hand-off package
 .PHONY: signoff-unit-1.0
 signoff-unit-1.0:
-	$(MAKE) --no-print-directory handoff-views-unit UNIT_RESULTS=$(TOP_RESULTS) \
+	$(MAKE) --no-print-directory handoff-views UNIT_RESULTS=$(TOP_RESULTS) \
 	  HANDOFF_VIEWS=$(CURDIR)/build/handoff_views_1.0
 	status=0; \
 	signoff run signoff/dru.toml || status=1; \
