@@ -166,27 +166,33 @@ joined file.
 --------------
 
 The unit's port budgets are counted from the mean clock arrival at its
-registers. The worst slack of each port group in Run 17 is listed below, from
-``make report-port-budgets``, which times each corner alone on sign-off's
-extraction. Setup is at the slow corner and hold at the fast one, and the bist
-mode gives the same figures as func.
+registers. The worst slack of each port group of release 1.1 (Run 18) is
+listed below, from ``make report-port-budgets`` on the ECO'd unit, which times
+each corner alone on sign-off's extraction. Setup is at the slow corner and
+hold at the fast one, and the bist mode gives the same figures as func.
 
 ==========  =============  ==============  ==============  ===============
 Ports       Budget, func   Budget, shift   Setup (ns)      Hold (ns)
             and bist
 ==========  =============  ==============  ==============  ===============
-in0 to in3  3.8 ns input   10 ns input     +0.205 (in0)    +0.091 (in2)
-out0 to     3.4 ns output  10 ns output    +3.440 (out1)   +0.131 (out3)
+in0 to in3  3.8 ns input   10 ns input     +0.687 (in1)    +0.109 (in0)
+out0 to     3.4 ns output  10 ns output    +3.137 (out1)   +0.121 (out3)
 out3
 ==========  =============  ==============  ==============  ===============
+
+Release 1.0 (Run 17) gave +0.205 ns (in0) and +3.440 ns (out1) of setup and
++0.091 ns (in2) and +0.131 ns (out3) of hold. The ECO's repair sized cells
+of the configuration decoder's input paths, which the new logic loads, and
+buffered some nets of the start that it opened, among them the wire from
+the output register of out1_data[10] to its pin.
 
 8.2 Lane ports
 --------------
 
 Each lane port is registered on both sides. The top has 60% of the period
 for a path between its register and a lane port, and the lane has 40% between
-the port and its own register. The budgets and the lane's worst slack in Run 17
-are listed below, counted like the unit's from the lane's mean clock arrival.
+the port and its own register. The budgets and the lane's worst slack in Runs 17
+and 18 are listed below, counted like the unit's from the lane's mean clock arrival.
 
 =================  ==================  ==================  ===========  ==========
 Ports              Outside the lane    Inside the lane     Setup (ns)   Hold (ns)
@@ -223,21 +229,21 @@ The Liberty carries this insertion. Its clk pin has a min_clock_tree_path of
 every arc from clk (res_valid, 2.31 ns at the smallest load) and every setup
 and hold check includes the arrival at its register. The unit's tree builder
 balances its registers against the clock tree path, and the flow reports
-the offset. In the assembled netlist of Run 17 at the slow corner the unit's
-registers arrive at a mean of 3.650 ns, the lanes' input registers at
-3.693 ns and their output registers at 3.403 ns (flat timing).
+the offset. In the assembled netlist of release 1.1 (Run 18) at the slow
+corner the unit's registers arrive at a mean of 3.673 ns, the lanes' input
+registers at 3.705 ns and their output registers at 3.415 ns (flat timing).
 
 8.4 Static IR drop
 ------------------
 
 The 3% static drop limit per rail is shared as 1.5% in each level, because
 the drops add. The figures below are sign-off's, at the power of its workload
-(the bench's sustained run at 8.474 ns).
+(the bench's sustained run at 8.474 ns), for release 1.1 (Run 18).
 
 =======  ========  ===============  ==================  ==================
 Level    Power     Feed             VDD drop            VSS drop
 =======  ========  ===============  ==================  ==================
 lane     73.8 mW   TopMetal1 pins   0.074% (0.88 mV)    0.063% (0.75 mV)
-unit     307.2 mW  TopMetal2 strap  0.593% (7.12 mV)    0.557% (6.68 mV)
+unit     308.0 mW  TopMetal2 strap  0.616% (7.39 mV)    0.579% (6.94 mV)
                    ends
 =======  ========  ===============  ==================  ==================

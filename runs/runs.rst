@@ -83,6 +83,12 @@ E1     top    sign-off, no DRC    -0.061    -0.06     +0.060    --        --    
 E2     top    GDS, extracted      +0.199    0.00      +0.061    0         0      --          Run E2
 E2     top    sign-off            +0.199    0.00      +0.061    --        0      --          Run E2
 E2     unit   flat timing         +0.078    0.00      +0.053    --        --     --          Run E2
+18     lane   GDS, extracted      -0.127    -0.25     +0.054    0         0      1,189,671   Run 18
+18     lane   sign-off            +0.149    0.00      +0.054    --        0      --          Run 18
+18     top    GDS, extracted      +0.245    0.00      +0.057    0         0      9,270,283   Run 18
+18     top    ECO, extracted      +0.199    0.00      +0.061    0         0      9,281,019   Run 18
+18     top    ECO, sign-off       +0.199    0.00      +0.061    --        0      --          Run 18
+18     unit   flat timing         +0.078    0.00      +0.053    --        --     --          Run 18
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -93,7 +99,9 @@ which no sign-off mode times (Run 13, section 2). Run 17 is the rebuild from
 a clean clone after the lane's reset fix, and 17a its first unit, whose
 sign-off was stopped on a clock slew miss. Run E1 is ECO 1 on the routed
 unit of Run 17, and Run E2 the same ECO with the slew limit of its repair
-that closed setup. The lane's placed utilization was
+that closed setup. Run 18 is the release 1.1 build, made by make signoff as
+one command from a clean clone: its lane and top repeat Run 17 and its ECO
+repeats Run E2. The lane's placed utilization was
 52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

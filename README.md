@@ -14,45 +14,43 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status: Release 1.0, ECO 1 signed off, release 1.1 not yet made
+## Status: Release 1.1
 
-This is release 1.0 of the DRU with ECO 1 applied on its routed unit.
-Release 1.0's design is commit 2a6ec58 and its figures come from Run 17
-(runs/17_release_rebuild.rst), built at that commit from a clean clone with
-an empty build folder on 8 threads. Releases are named by their commits in
-the table below.
+This is release 1.1 of the DRU, which is release 1.0 with ECO 1 applied on
+its routed unit. ECO 1 adds the bin-center count to the FRAME packet (DRU
+Interface Specification, section 6.3) as a scripted ECO on the routed unit
+of release 1.0 (specification, section 12). The change is one patch in eco/,
+which make applies to a copy of the sources, so release 1.0's sources and
+flow are unchanged. Releases are named by their commits in the table below.
 
 | Release | Design commit | Figures commit | Run | Change |
 |---|---|---|---|---|
 | 1.0 | 2a6ec58 | 75a2b67 | 17 | first release |
-| 1.1 | not released | | E2 | ECO 1: the FRAME packet's bin-center count |
+| 1.1 | ec0f1fa | @@ | 18 | ECO 1: the FRAME packet's bin-center count |
 
-ECO 1 adds the bin-center count to the FRAME packet (DRU Interface
-Specification, section 6.3) as a scripted ECO on the routed unit of release
-1.0 (specification, section 12). The change is one patch in eco/, which
-make applies to a copy of the sources, so release 1.0's sources and flow
-are unchanged. Rebuilt by `make signoff` in a clean clone at commit 9d3b2b2,
-release 1.0's netlists have the checksums of its hand-off manifest and its
-GDS files equal Run 17's by strmcmp (runs/e2_eco_signoff.rst).
+Release 1.1's figures come from Run 18 (runs/18_release_1_1.rst). A clean
+clone at commit ec0f1fa, with an empty build folder and an empty HOME, ran
+`make signoff` as one command on 8 threads, and it passed (exit 0) in 5 h 54 min.
+It rebuilt the lane and release 1.0's unit, whose netlists have the
+checksums of release 1.0's hand-off manifest, made ECO 1 on that unit and
+signed off the lane and the ECO'd unit. Both gave SIGNOFF PASS, the unit's
+run with the kit's main and extra DRC rules over the lanes in place, and
+the own checks and the hand-off checks passed on the ECO'd unit.
+`signoff run --release` on the lane and on the ECO'd unit, each in its own
+output folder on the same build, gave SIGNOFF PASS too (31 and 34 passed). signoff/pending
+is empty.
 
-The ECO'd unit is signed off in Run E2 (runs/e2_eco_signoff.rst):
-`signoff run signoff/dru_eco.toml --record` gave SIGNOFF PASS (32 passed),
-DRC with the kit's main and extra rules over the lanes in place included.
-Equivalence with the patched synthesis and frozen pass (no cell of release
-1.0 moved, 672 cells added against a bound of 700, 37 dead cells removed),
-setup is +0.199 ns at the slow corner, hold +0.061 ns at the fast corner,
-clock slew 118.5 ps, IR drop 0.62% at 308.0 mW, and the 8 planted faults are
-caught. On the ECO'd unit the floorplan, IR feed point, bist_isolation,
-reset_x, bist_netlist (5,170 cycles), scan_shift (20 chains) and flat timing
-(setup +0.078 ns, hold +0.053 ns) checks and the hand-off checks pass.
-signoff/pending is empty.
+On the ECO'd unit, equivalence with the patched synthesis and the frozen
+check pass (no cell of release 1.0 moved, 672 cells added against a bound of
+700, 37 dead cells removed), and the 8 planted faults are caught. The
+ECO'd unit of Run 18 repeats Run E2 (runs/e2_eco_signoff.rst), in which the
+ECO was made and first signed off, figure for figure.
 
 The unit that ships from release 1.1 on is the ECO'd unit: `make signoff`
 rebuilds the lane, release 1.0's unit as the ECO's start and the ECO, signs
 off the lane and the ECO'd unit, and runs the own checks and the hand-off on
-it. Release 1.0's unit sign-off is `make signoff-unit-1.0`. Release 1.1
-still needs `make signoff` as one command to finish in a clean clone and
-`signoff run --release` on the lane and the ECO'd unit.
+it. Release 1.0's unit sign-off is `make signoff-unit-1.0`, which Run 18 did
+not run; release 1.0's unit stands on Run 17.
 
 The RTL of both levels is complete at full size and was frozen at commit
 408387c (specification, section 11). One change was made since, for a
@@ -66,18 +64,11 @@ Both levels stand at the outline at RTL freeze (specification, section
 7.3): the lane at 1228.32 x 1867.32 um, where its routed cells and macros
 fill 52.3% of the core, and the unit at 5093.28 x 2037.32 um.
 
-Both levels are signed off on Run 17. The lane's and the unit's
-`signoff run --record` gave SIGNOFF PASS, the unit's with the kit's main and
-extra DRC rules over the lanes in place, and so did both levels'
-`signoff run --release`. The project's own checks and the hand-off checks
-pass on the final databases, flat timing in every mode included.
-signoff/pending is empty.
-
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and the measured results are listed below. Sign-off figures are
-from `signoff run --record` on Run 17, flow figures from the flow's own
-reports.
+The targets and the measured results of release 1.1 are listed below.
+Sign-off figures are from the `signoff run --release` runs of Run 18, flow
+figures from the flow's own reports. The lane's figures equal Run 17's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,59 +76,55 @@ reports.
 | Latency | at most 16 cycles | 14 cycles | bench, every run |
 | BIST length | at most 6,000 cycles | exactly 5,170 cycles | bench, bist |
 | BIST result per macro | 20 results | 20, single fault and all-macro fault found | bench, bist_fault and bist_all |
-| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,316 at K = 3 (21,331 before the reset fix) | runs 01 and 17 |
-| Top cells, own logic | about 3,100 (first planned 12,000, corrected in the specification, section 1) | 3,086 | runs 03 and 17 |
-| Unit cells as placed, lanes and top | about 80,000 | 84,715 logic cells (sign-off count), 109,138 placed standard cells with clock tree, repair and antenna cells, without fill | run 17 |
-| SRAMs as placed | 20 | 20 | run 17 |
-| Lane setup slack, sign-off, slow corner | at least 0 | +0.149 ns | run 17 |
-| Lane hold slack, sign-off | at least 0 | +0.115 ns (slow), +0.069 ns (typical), +0.054 ns (fast) | run 17 |
-| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 47.1 ps | run 17 |
-| Lane DRC (main rules) and LVS | clean | clean | run 17 |
-| Lane static IR drop | 1.5% | 0.074% (VDD), 0.063% (VSS), fed at its TopMetal1 pins | run 17 |
-| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.192 ns (slow), hold +0.251 ns (slow), +0.145 ns (typical), +0.057 ns (fast) | run 17 |
-| Unit clock slew | 150 ps | 118.5 ps | run 17 |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.593% (VDD), 0.557% (VSS) at 307.2 mW | run 17 |
-| Unit DRC (main and extra rules) and LVS | clean | clean, main and extra rules with the lanes in place; LVS clean | run 17 |
-| Flat timing, both levels, every mode | slack at least 0 | setup +0.229 ns (slow), hold +0.113 ns (slow) and +0.053 ns (fast); into the lanes +0.477 / +0.238 ns, out of the lanes +0.257 / +0.076 ns (setup at slow, hold at fast) | run 17 |
-| Lane utilization | 52% | 52.3% routed | run 17 |
-| Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 | run 17 |
-| Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 | run 17 |
-| Channels between lanes | at most 40 um | 40 um | run 17 |
-| Scan chains | 4 per level within 10% | lane 4 x 779, top 180/180/179/179; all 20 shifted on the final netlists | run 17 |
-| Mutants caught, top | 85% and 70% | 100.0% and 95% | signoff mutants, run 17 |
-| Mutants caught, lane | 85% and 70% | 100% and 95% (100% and 85% without the lane-alone bench, as at a release) | signoff mutants, run 17 |
-| Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage, run 17 |
-| Coverage, top | 90% lines and branches | 99.2% and 97.4% | signoff coverage, run 17 |
+| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,316 at K = 3 (21,331 before the reset fix) | runs 01 and 18 |
+| Top cells, own logic | about 3,100 (first planned 12,000, corrected in the specification, section 1) | 3,086 in release 1.0, 3,440 synthesized from ECO 1's patched RTL | runs 03, 17 and 18 |
+| Unit cells as placed, lanes and top | about 80,000 | 85,047 logic cells (sign-off count), 109,789 placed standard cells with clock tree, repair and antenna cells, without fill | run 18 |
+| SRAMs as placed | 20 | 20 | run 18 |
+| Lane setup slack, sign-off, slow corner | at least 0 | +0.149 ns | run 18 |
+| Lane hold slack, sign-off | at least 0 | +0.115 ns (slow), +0.069 ns (typical), +0.054 ns (fast) | run 18 |
+| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 47.1 ps | run 18 |
+| Lane DRC (main rules) and LVS | clean | clean | run 18 |
+| Lane static IR drop | 1.5% | 0.074% (VDD), 0.063% (VSS), fed at its TopMetal1 pins | run 18 |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.199 ns (slow), hold +0.250 ns (slow), +0.144 ns (typical), +0.061 ns (fast) | run 18 |
+| Unit clock slew | 150 ps | 118.5 ps | run 18 |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.616% (VDD), 0.579% (VSS) at 308.0 mW | run 18 |
+| Unit DRC (main and extra rules) and LVS | clean | clean, main and extra rules with the lanes in place; LVS clean | run 18 |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.078 ns (slow), hold +0.113 ns (slow) and +0.053 ns (fast); into the lanes +0.467 / +0.235 ns, out of the lanes +0.078 / +0.080 ns (setup at slow, hold at fast) | run 18 |
+| Lane utilization | 52% | 52.3% routed | run 18 |
+| Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 | run 18 |
+| Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 | run 18 |
+| Channels between lanes | at most 40 um | 40 um | run 18 |
+| Scan chains | 4 per level within 10% | lane 4 x 779, top 197/197/196/194; all 20 shifted on the final netlists | run 18 |
+| Mutants caught, top | 85% and 70% | 100% and 100% | signoff mutants, run 18 |
+| Mutants caught, lane | 85% and 70% | 100% and 85% at the release (95% with the lane-alone bench) | signoff mutants, run 18 |
+| Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage, run 18 |
+| Coverage, top | 90% lines and branches | 99.2% and 97.4% | signoff coverage, run 18 |
 
 The exit criteria of the requirements are listed below with the check that
-shows each, on the build of Run 17.
+shows each, on the ECO'd unit of Run 18, run by `make signoff`.
 
-| Exit criterion | Shown by | Result, run 17 |
+| Exit criterion | Shown by | Result, run 18 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.229 ns, hold +0.053 ns |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.078 ns, hold +0.053 ns |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
-| Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,182 flops; 4 x 779 and 180/180/179/179 |
-| Hand-off views built and checked | `make handoff`, `make handoff-check` | PASS: pin order of both levels, LEF against netlist and GDS labels, Liberty per corner, each SDC read back |
+| Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 197/197/196/194 |
+| Hand-off views built and checked | `make handoff`, `make handoff-check` | PASS: pin order of both levels, the lane LEF against the unit flow's abstract, LEF against netlist and GDS labels, Liberty per corner, each SDC read back |
 
-The project's own checks are in checks/. On the final databases of Run 17 the
+The project's own checks are in checks/. On the final databases of Run 18 the
 BIST isolation, reset, netlist BIST (5,170 cycles, a result per macro), scan
 shift (all 20 chains), floorplan, IR feed point and flat timing checks pass,
-and so do the hand-off checks and their selftests. Flat timing reads one SPEF
-of both levels, in which every net across a lane pin is joined from its two
-extractions.
-
-Run 17 was made with the steps of `make signoff` given one at a time, in its
-order, with `--record` added to both sign-off runs and the two `--release`
-runs in folders of their own. `make signoff` as one command was not run on
-this commit. A second build of both levels from another clone at the same commit, with an empty build folder and an empty HOME, is byte-identical to Run 17: databases, netlists, the lane's views and clock tables, the written constraints and pin order, and both GDS files equal by strmcmp.
+and so do the hand-off checks. Flat timing reads one SPEF of both levels, in
+which every net across a lane pin is joined from its two extractions.
 
 Known weaknesses, none of which a check fails: synthesis merges the BIST
 collars' pin registers into one set per lane, which the specification's text
 on the collars does not describe; the lane's flow reports -0.127 ns of setup
 at the end, on the scan enable at the functional period, which no sign-off
-mode times; and one mutant of the lane (lane_input.sv:437) survives every
-bench, traced in the test plan, section 4.
+mode times; one mutant of the lane (lane_input.sv:437) survives every
+bench, traced in the test plan, section 4; and the GDS files differ from
+build to build in their time stamps, so a rebuilt GDS is compared with a
+released one by strmcmp, not by its checksum.
 
 ## Building and testing
 
@@ -174,11 +161,11 @@ unit's sign-off (signoff/dru_eco.toml) and `make unit-checks`, which runs the
 floorplan, IR feed point, netlist, hand-off and flat timing checks on the
 ECO'd unit. `make signoff-unit-1.0` signs off release 1.0's unit and writes
 its package into build/handoff_1.0. `make eco-picture` draws the part of
-the strip that the ECO changed. On 8 threads the lane took about 25 minutes
-to GDS and its views in Run 17, the unit 11, the ECO 16 and the lane's
-sign-off 11. The unit's sign-off is most of the run, since its DRC takes
-about four hours, nearly all of it in the extra rules' latch-up part (LU.c
-and LU.c1), which runs flat on one thread (3.8 hours in Run 12).
+the strip that the ECO changed. In Run 18, on 8 threads, the lane took 28
+minutes to GDS and its views, its sign-off 11 minutes beside the release 1.0
+unit, the ECO and the unit's views (25 minutes), and the ECO'd unit's
+sign-off 4 h 54 min. The unit's DRC is most of the run, nearly all of it in the
+extra rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
 
 ## Layout of the repository
 
