@@ -26,7 +26,7 @@ flow are unchanged. Releases are named by their commits in the table below.
 | Release | Design commit | Figures commit | Run | Change |
 |---|---|---|---|---|
 | 1.0 | 2a6ec58 | 75a2b67 | 17 | first release |
-| 1.1 | ec0f1fa | @@ | 18 | ECO 1: the FRAME packet's bin-center count |
+| 1.1 | ec0f1fa | 6bca66a | 18 | ECO 1: the FRAME packet's bin-center count |
 
 Release 1.1's figures come from Run 18 (runs/18_release_1_1.rst). A clean
 clone at commit ec0f1fa, with an empty build folder and an empty HOME, ran
