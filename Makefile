@@ -11,10 +11,27 @@ NUM_CORES    ?= 8
 
 export TMPDIR       := /tmp
 
+# Speed grade. Without GRADE make builds release 1.1, the 118 MHz grade,
+# under build/. GRADE=130 builds the 130 MHz grade under build/grade_130
+# from its own source tree (grade_130/mirror.sh), with its own flow settings
+# and sign-off configurations.
+GRADE ?=
+
 # The flow reads a copy of the sources that rsync -c updates only where the
 # content changed, so a stage restarts on new content and never on a date
-SRC    := $(CURDIR)/build/src
-MIRROR := $(shell mkdir -p $(SRC) && rsync -rc --delete design.json designs rtl constraints flow $(SRC)/ && echo done)
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+BUILD        := $(CURDIR)/build
+SRC          := $(BUILD)/src
+MIRROR       := $(shell mkdir -p $(SRC) && rsync -rc --delete design.json designs rtl constraints flow $(SRC)/ && echo done)
+else ifeq ($(GRADE),130)
+GRADE_SUFFIX := _130
+BUILD        := $(CURDIR)/build/grade_130
+SRC          := $(BUILD)/src
+MIRROR       := $(shell bash grade_130/mirror.sh $(SRC) build/grade_130/src > /dev/null && echo done)
+else
+$(error GRADE is empty or 130, not $(GRADE))
+endif
 ifneq ($(MIRROR),done)
 $(error the sources could not be copied to $(SRC))
 endif
@@ -87,13 +104,14 @@ ci-flow:
 # Lane partition (dru_lane)
 # ============================================================================
 
-LANE_WORK    = $(CURDIR)/build/flow/dru_lane
+LANE_WORK    = $(BUILD)/flow/dru_lane
 LANE_RESULTS = $(LANE_WORK)/results/$(PLATFORM)/dru_lane/$(VARIANT)
 LANE_REPORTS = $(LANE_WORK)/reports/$(PLATFORM)/dru_lane/$(VARIANT)
 LANE_LOGS    = $(LANE_WORK)/logs/$(PLATFORM)/dru_lane/$(VARIANT)
-LANE_FLOW    = $(wildcard $(SRC)/flow/lib/*.tcl $(SRC)/flow/dru_lane/*.tcl) $(SRC)/flow/dru_lane/config.mk \
+LANE_CONFIG  = $(SRC)/flow/dru_lane/config$(GRADE_SUFFIX).mk
+LANE_FLOW    = $(wildcard $(SRC)/flow/lib/*.tcl $(SRC)/flow/dru_lane/*.tcl $(SRC)/flow/dru_lane/*.mk) \
                $(SRC)/constraints/dru_lane.sdc
-LANE_ORFS    = $(ORFS) DESIGN_CONFIG=$(SRC)/flow/dru_lane/config.mk \
+LANE_ORFS    = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) \
                WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(VARIANT)
 LANE_RUN     = $(LANE_ORFS) run RUN_SCRIPT
 
@@ -102,7 +120,7 @@ LANE_RUN     = $(LANE_ORFS) run RUN_SCRIPT
 # ----------------------------------------------------------------------------
 
 # A changed setting restarts synthesis, because ORFS tracks only the sources
-$(LANE_WORK)/$(VARIANT).synth.stamp: $(SRC)/flow/dru_lane/config.mk
+$(LANE_WORK)/$(VARIANT).synth.stamp: $(wildcard $(SRC)/flow/dru_lane/*.mk)
 	$(LANE_ORFS) clean_synth
 	mkdir -p $(@D)
 	touch $@
@@ -238,12 +256,13 @@ views-lane:
 # Unit top level (dru), with the lanes as blocks
 # ============================================================================
 
-TOP_WORK    = $(CURDIR)/build/flow/dru
+TOP_WORK    = $(BUILD)/flow/dru
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/dru/$(VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/$(PLATFORM)/dru/$(VARIANT)
-TOP_FLOW    = $(wildcard $(SRC)/flow/lib/*.tcl $(SRC)/flow/dru/*.tcl) $(SRC)/flow/dru/config.mk \
+TOP_CONFIG  = $(SRC)/flow/dru/config$(GRADE_SUFFIX).mk
+TOP_FLOW    = $(wildcard $(SRC)/flow/lib/*.tcl $(SRC)/flow/dru/*.tcl $(SRC)/flow/dru/*.mk) \
               $(SRC)/constraints/dru.sdc
-TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(SRC)/flow/dru/config.mk \
+TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) \
               WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(VARIANT) LANE_VIEWS=$(LANE_RESULTS)
 TOP_RUN     = $(TOP_ORFS) run RUN_SCRIPT
 
@@ -251,7 +270,7 @@ TOP_RUN     = $(TOP_ORFS) run RUN_SCRIPT
 # Synthesis, with the lane as a black box
 # ----------------------------------------------------------------------------
 
-$(TOP_WORK)/$(VARIANT).synth.stamp: $(SRC)/flow/dru/config.mk $(SRC)/flow/dru/blackbox.tcl
+$(TOP_WORK)/$(VARIANT).synth.stamp: $(wildcard $(SRC)/flow/dru/*.mk) $(SRC)/flow/dru/blackbox.tcl
 	$(TOP_ORFS) clean_synth
 	mkdir -p $(@D)
 	touch $@
@@ -439,7 +458,7 @@ include flow/handoff/antenna.mk
 # ============================================================================
 
 # The pictures read the placed databases as they are and never start the flow
-PICTURE_WORK = $(CURDIR)/build/pictures
+PICTURE_WORK = $(BUILD)/pictures
 PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -462,3 +481,21 @@ pictures-final:
 	mkdir -p $(PICTURE_WORK) runs/img
 	$(call picture,dru_lane,$(LANE_RESULTS)/6_final.odb,$(PICTURE_LEFS),final)
 	$(call picture,dru,$(TOP_RESULTS)/6_final.odb,$(PICTURE_LEFS) $(LANE_RESULTS)/dru_lane.lef,final)
+
+# ============================================================================
+# Worst setup slack of the named path groups, in the functional mode
+# ============================================================================
+
+PATHS_STAGE ?= 3_place
+
+.PHONY: paths-lane
+paths-lane:
+	$(LANE_RUN)=$(CHECKS)/path_groups.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) \
+	  PATHS_STAGE=$(PATHS_STAGE) PATHS_LEVEL=dru_lane PATHS_SDC=$(SRC)/constraints/dru_lane_func.sdc \
+	  PATHS_REPORT=$(LANE_REPORTS)/paths_$(PATHS_STAGE).rpt
+
+.PHONY: paths-top
+paths-top:
+	$(TOP_RUN)=$(CHECKS)/path_groups.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) \
+	  PATHS_STAGE=$(PATHS_STAGE) PATHS_LEVEL=dru PATHS_SDC=$(SRC)/constraints/dru_func.sdc \
+	  PATHS_REPORT=$(TOP_REPORTS)/paths_$(PATHS_STAGE).rpt

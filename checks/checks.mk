@@ -5,7 +5,7 @@
 # Every netlist below can be given on the command line, for example the
 # final ones: make check-bist-netlist CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v
 
-CHECK_OUT  = $(CURDIR)/build/checks
+CHECK_OUT  = $(BUILD)/checks
 CHECK_PY   = python3 $(CURDIR)/checks
 
 CHECK_LANE_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
@@ -174,7 +174,7 @@ FLAT_RUN = $(CHECK_PY)/flat_timing.py run \
   $(if $(TOP_SPEF_SLOW),--top-spef-slow $(TOP_SPEF_SLOW)) \
   $(if $(TOP_SPEF_FAST),--top-spef-fast $(TOP_SPEF_FAST)) \
   $(if $(filter $(PLACED_TOP),$(FLAT_TOP_NETLIST)),--estimate "top: placed netlist without a clock tree") \
-  --constraints $(CURDIR)/constraints --jobs 4
+  --constraints $(SRC)/constraints --jobs 4
 
 $(PLACED_TOP): $(PLACED_TOP_DB)
 	mkdir -p $(@D)

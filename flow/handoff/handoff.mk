@@ -16,10 +16,10 @@ UNIT_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_UNIT ?= $(SIGNOFF_ECO)
 HANDOFF_LANE_LEF ?= $(LANE_RESULTS)/dru_lane_antenna.lef
 
-HANDOFF_DIR       ?= $(CURDIR)/build/handoff
-HANDOFF_VIEWS     ?= $(CURDIR)/build/handoff_views
-HANDOFF_LOGS      ?= $(CURDIR)/build/handoff_logs
-HANDOFF_CHECKS    ?= $(CURDIR)/build/handoff_checks
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_VIEWS     ?= $(BUILD)/handoff_views
+HANDOFF_LOGS      ?= $(BUILD)/handoff_logs
+HANDOFF_CHECKS    ?= $(BUILD)/handoff_checks
 HANDOFF_COMMITTED ?= $(CURDIR)/handoff
 HANDOFF_SPEC      ?= $(CURDIR)/doc/interface.rst
 

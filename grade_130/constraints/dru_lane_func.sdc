@@ -1,0 +1,72 @@
+# ============================================================================
+# dru_lane_func.sdc : lane constraints, functional mode, 130 MHz grade
+# ============================================================================
+
+set period        7.692
+set input_budget  [expr {0.5 * $period}]
+set bist_budget   [expr {0.6 * $period}]
+set output_budget [expr {0.6 * $period}]
+set result_budget [expr {0.7 * $period}]
+
+# ----------------------------------------------------------------------------
+# Clock clk
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# On-chip variation on cells and nets. The SRAM has slow, typical and fast
+# views, so it takes the same 5% as the standard cells.
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan off: scan flops take D and the reset stages are not bypassed
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# BIST off: the macros run on their functional pins. The enables are cut at
+# the port because case analysis does not pass the lane's port registers.
+set_case_analysis 0 [get_ports bist_enable]
+set_case_analysis 0 [get_ports bist_hold]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# The result nets cross up to 2.5 mm of the top's strip to the realignment
+# and carried 0.27 to 0.30 pF at 118 MHz, behind an output buffer sized for
+# 10 fF. The lane sizes its result drivers for 0.2 pF, and the top buffers
+# the rest of the way.
+set_load 0.200 [get_ports res_*]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# At 7.692 ns the 118 MHz grade's split (60% outside, 40% inside) left the
+# pix_ paths to the column counter short inside the lane, while the top's
+# input registers had over 3.5 ns to spare towards the lane pins. Pixel and
+# configuration inputs are split evenly. The BIST command keeps 40% inside.
+# Results keep 30% inside, so that the lane hands its words to the strip
+# early, where the realignment and the status packer need the time.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max $input_budget  [all_inputs -no_clocks]
+set_input_delay  {*}$outside -max $bist_budget   [get_ports bist_*]
+set_input_delay  {*}$outside -min 0.0            [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -max $result_budget [get_ports res_*]
+set_output_delay {*}$outside -min 0.0            [all_outputs]
+
+# rst_n is released by the top's synchronizer on clk, so its release into
+# the retiming stage is timed with the port budget like any other input.

@@ -1,0 +1,106 @@
+# DRU lane partition, 130 MHz grade: sign-off configuration
+
+include = "signoff/dru_lane_130.limits.toml"
+design  = "build/grade_130/src/signoff/dru_lane.json"
+
+# The lane holds 25,000 cells and five SRAMs, so every tool gets twice its
+# time-out
+patience = 2
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/grade_130/src/tb/dru_fault_pkg.sv", "build/grade_130/src/tb/sram_macro_model.sv"]
+
+# Port budgets at 7.692 ns (DRU Specification, 130 MHz grade): pixel and
+# configuration inputs half outside and half inside the lane, the BIST
+# command 60% outside, results 70% outside with the lane driving 0.2 pF.
+# The drivers and load stand for the top's buffers.
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 60.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+against    = "mean"
+
+[[timing.port]]
+name      = "bist_*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = "res_*"
+output_pct = [0.0, 70.0]
+load_ff    = 200
+
+# The lane holds over 10,000 cells, so its decks run the main rules alone, as
+# a release does. The extra rules ran flat for over 20 minutes without an end.
+[decks]
+extra_rules = false
+
+# The lane alone, with pixel words while bist_hold is high, a word sampled by
+# the edge that releases its reset and a frame start at the next edge, which
+# the unit never delivers
+[[extra_bench]]
+top      = "dru_lane_tb"
+files    = ["build/grade_130/src/tb/dru_fault_pkg.sv", "build/grade_130/src/tb/dru_lane_tb.sv"]
+plusargs = ["+test=bist +period_ns=7.692", "+test=reset +period_ns=7.692", "+test=early_frame +period_ns=7.692"]
+
+# Timing modes: functional first, as the main mode
+[[mode]]
+name = "func"
+sdc  = ["grade_130/constraints/dru_lane_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["grade_130/constraints/dru_lane_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dru_lane_shift.sdc"]
+
+# Scan chains are stitched by the flow after global placement. The RTL
+# declares the scan ports and ties scan_out low, so the chains are compared
+# with scan and test mode off.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow stitches the chains after global placement and drives scan_out from each chain's last flop"
+
+# rst_n is released by the unit's two-stage synchronizer on the same clock,
+# so it reaches the lane synchronous to clk. u_reset retimes its release once
+# beside the lane's reset tree, which the reset scheme cannot describe (it
+# takes two stages or more, the last feeding nothing but the next).
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "released by the unit's reset synchronizer on clk and retimed once in u_reset, whose output drives the lane's reset tree"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["bist"]
+reason = "BIST runs with test_mode low, so the reset takes the same retiming stage as in function"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan test the reset bypasses u_reset and drives every reset pin from the port, held inactive while the chains shift"
+
+# Netlist from synthesis and the routed database of the implementation flow
+[files]
+synth = "build/grade_130/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/1_2_yosys.v"
+odb   = "build/grade_130/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/6_final.odb"
+gds   = "build/grade_130/flow/dru_lane/results/ihp-sg13g2/dru_lane/base/6_final.gds"
+
+# The committed text views of the lane equal the ones written from its final
+# database (make handoff-views, before sign-off)
+[[rebuilt]]
+committed = "handoff/grade_130/dru_lane/*"
+built     = "build/grade_130/handoff_views/dru_lane/*"
