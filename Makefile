@@ -84,13 +84,32 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-bist-isolation check-reset-x
 	$(MAKE) --no-print-directory check-bist-isolation-selftest check-reset-x-selftest
 
+# The 130 MHz grade: bench, coverage and mutants on its own sources, then
+# its lane placed, with the same checks and the early sign-off
+.PHONY: ci-130
+ci-130:
+	$(MAKE) --no-print-directory GRADE=130 ci-grade
+
+.PHONY: ci-grade ci-grade-signoff ci-grade-layout
+ci-grade:
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target ci-grade-signoff ci-grade-layout
+
+ci-grade-signoff:
+	signoff run signoff/dru_lane$(GRADE_SUFFIX).toml --only $(SIGNOFF_CI) --out build/ci/dru_lane$(GRADE_SUFFIX)
+	signoff run signoff/dru$(GRADE_SUFFIX).toml --only $(SIGNOFF_CI) --out build/ci/dru$(GRADE_SUFFIX)
+
+ci-grade-layout:
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/dru_lane$(GRADE_SUFFIX).toml --early $(LANE_RESULTS)/3_place.odb \
+	  --out build/ci/early_dru_lane$(GRADE_SUFFIX)
+
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory eco-src
 	cd $(ECO_SRC) && python3 -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory cases-check
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target ci-signoff ci-layout
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-signoff ci-layout ci-130
 
 # Lane through placement, then its checks, in this order
 .PHONY: ci-flow
@@ -378,12 +397,33 @@ LEVEL_STAGES = place cts grt route finish
 
 # Flat timing and the hand-off read the extraction of each level's own
 # sign-off run
-SIGNOFF_LANE = build/signoff/dru_lane
+SIGNOFF_LANE = build/signoff/dru_lane$(GRADE_SUFFIX)
 SIGNOFF_TOP  = build/signoff/dru
 SIGNOFF_ECO  = build/signoff/dru_eco
 
+# The unit that ships. In release 1.1 it is the ECO'd unit of release 1.0;
+# the 130 MHz grade carries ECO 1 in its sources, so its unit is the flow's.
+ifeq ($(GRADE),)
+SHIP_RESULTS = $(ECO_RESULTS)
+SHIP_STAGES  = eco-top
+SHIP_TOML    = signoff/dru_eco.toml
+SIGNOFF_SHIP = $(SIGNOFF_ECO)
+SHIP_BENCH   = $(CURDIR)/$(ECO_SRC)/tb
+else
+SHIP_RESULTS = $(TOP_RESULTS)
+SHIP_STAGES  =
+SHIP_TOML    = signoff/dru$(GRADE_SUFFIX).toml
+SIGNOFF_SHIP = build/signoff/dru$(GRADE_SUFFIX)
+SHIP_BENCH   = $(SRC)/tb
+endif
+
 # The lane's sign-off takes 6 cores beside the unit's 8-thread stages
 SIGNOFF_LANE_CORES ?= 6
+
+# make signoff-130 does the same for the 130 MHz grade
+.PHONY: signoff-130
+signoff-130:
+	$(MAKE) --no-print-directory signoff GRADE=130
 
 .PHONY: signoff
 signoff:
@@ -394,13 +434,13 @@ signoff:
 	$(MAKE) --no-print-directory handoff-views-lane
 	mkdir -p build/signoff
 	status=0; \
-	signoff run -j $(SIGNOFF_LANE_CORES) signoff/dru_lane.toml > build/signoff/dru_lane.log 2>&1 & lane=$$!; \
+	signoff run -j $(SIGNOFF_LANE_CORES) signoff/dru_lane$(GRADE_SUFFIX).toml > $(SIGNOFF_LANE).log 2>&1 & lane=$$!; \
 	{ $(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) \
-	  $(MAKE) --no-print-directory eco-top && \
+	  $(foreach stage,$(SHIP_STAGES),$(MAKE) --no-print-directory $(stage) &&) \
 	  $(MAKE) --no-print-directory handoff-views-unit; } || { wait $$lane; exit 1; }; \
 	wait $$lane || status=1; \
-	cat build/signoff/dru_lane.log; \
-	signoff run signoff/dru_eco.toml || status=1; \
+	cat $(SIGNOFF_LANE).log; \
+	signoff run $(SHIP_TOML) || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
 	exit $$status
 
@@ -409,20 +449,20 @@ signoff:
 unit-checks:
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LANE_DB=$(LANE_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(ECO_RESULTS)/6_final.odb \
-	  POWER_TOML=$(CURDIR)/signoff/dru_eco.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(SHIP_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(SHIP_RESULTS)/6_final.odb \
+	  POWER_TOML=$(CURDIR)/$(SHIP_TOML) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory -k checks \
-	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_BENCH=$(CURDIR)/$(ECO_SRC)/tb || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(SHIP_RESULTS)/6_final.v \
+	  SCAN_TOP_NETLIST=$(SHIP_RESULTS)/6_final.v CHECK_BENCH=$(SHIP_BENCH) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(SHIP_RESULTS)/6_final.v \
+	  FLAT_TOP_SPEF=$(SHIP_RESULTS)/6_final.spef \
 	  LANE_SPEF_SLOW=$(SIGNOFF_LANE)/parasitics/slow_1p08V_125C.spef \
 	  LANE_SPEF_FAST=$(SIGNOFF_LANE)/parasitics/fast_1p32V_m40C.spef \
-	  TOP_SPEF_SLOW=$(SIGNOFF_ECO)/parasitics/slow_1p08V_125C.spef \
-	  TOP_SPEF_FAST=$(SIGNOFF_ECO)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	  TOP_SPEF_SLOW=$(SIGNOFF_SHIP)/parasitics/slow_1p08V_125C.spef \
+	  TOP_SPEF_FAST=$(SIGNOFF_SHIP)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
 # Release 1.0's unit, as Run 17 signed it off, after make signoff has built

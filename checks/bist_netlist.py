@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--period-ns", default="8.474", help="the bench's clock period")
     parser.add_argument("--bench", default=os.path.join(simulate.ROOT, "tb"),
                         help="testbench folder, for example the patched copy's of an ECO")
     arguments = parser.parse_args()
@@ -129,12 +130,14 @@ def main():
     print(f"Top netlist  {arguments.top_netlist}")
     print(f"Lane netlist {arguments.lane_netlist}")
     print(f"Testbench    {arguments.bench}")
+    print(f"Period       {arguments.period_ns} ns")
     print()
     summary = []
     for name, plusargs, expected in RUNS:
         log = os.path.join(folder, f"{name}.log")
         try:
-            text = simulate.run([binary, *plusargs, "+period_ns=8.474"], log, arguments.timeout)
+            text = simulate.run([binary, *plusargs, f"+period_ns={arguments.period_ns}"], log,
+                                arguments.timeout)
         except simulate.RunError as error:
             errors.append(f"{name}: {error}")
             summary.append((name, "not run", "none"))

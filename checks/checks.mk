@@ -16,6 +16,7 @@ ISOLATION_NETLISTS ?= $(CHECK_LANE_NETLIST) $(PLACED_LANE)
 SCAN_LANE_NETLIST  ?= $(LANE_RESULTS)/6_final.v
 SCAN_TOP_NETLIST   ?= $(TOP_RESULTS)/6_final.v
 CHECK_BENCH        ?= $(CURDIR)/tb
+CHECK_PERIOD       ?= $(if $(GRADE),7.692,8.474)
 
 .PHONY: checks checks-selftest
 checks: check-bist-isolation check-reset-x check-bist-netlist check-scan-shift
@@ -94,7 +95,7 @@ check-reset-x-selftest:
 check-bist-netlist:
 	mkdir -p $(CHECK_OUT)/bist_netlist
 	$(CHECK_PY)/bist_netlist.py --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
-	  --bench $(CHECK_BENCH) --out $(CHECK_OUT)/bist_netlist/run | tee $(CHECK_OUT)/bist_netlist/check.log
+	  --bench $(CHECK_BENCH) --period-ns $(CHECK_PERIOD) --out $(CHECK_OUT)/bist_netlist/run | tee $(CHECK_OUT)/bist_netlist/check.log
 
 # The check must fail on a lane copy whose row store read-data bit 5 is stuck
 # at 1, in both runs and for the row store of every lane
@@ -106,7 +107,7 @@ check-bist-netlist-selftest:
 	$(CHECK_PY)/netlist_fault.py read-stuck $(CHECK_LANE_NETLIST) $(BIST_BAD) \
 	  --top dru_lane --memory row_store --bit 5 --value 1
 	if $(CHECK_PY)/bist_netlist.py --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(BIST_BAD) \
-	     --bench $(CHECK_BENCH) --out $(CHECK_OUT)/bist_netlist/selftest > $(CHECK_OUT)/bist_netlist/selftest.log 2>&1; then \
+	     --bench $(CHECK_BENCH) --period-ns $(CHECK_PERIOD) --out $(CHECK_OUT)/bist_netlist/selftest > $(CHECK_OUT)/bist_netlist/selftest.log 2>&1; then \
 	  echo "SELFTEST FAIL: bist_netlist passed a stuck read-data bit"; exit 1; \
 	fi
 	tail -12 $(CHECK_OUT)/bist_netlist/selftest.log

@@ -12,15 +12,15 @@
 # make handoff UNIT_RESULTS=$(TOP_RESULTS) SIGNOFF_UNIT=$(SIGNOFF_TOP).
 # The lane's views are those of release 1.0, with the antenna areas on the
 # pins of its LEF (make lef-lane-antenna).
-UNIT_RESULTS ?= $(ECO_RESULTS)
-SIGNOFF_UNIT ?= $(SIGNOFF_ECO)
+UNIT_RESULTS ?= $(SHIP_RESULTS)
+SIGNOFF_UNIT ?= $(SIGNOFF_SHIP)
 HANDOFF_LANE_LEF ?= $(LANE_RESULTS)/dru_lane_antenna.lef
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_VIEWS     ?= $(BUILD)/handoff_views
 HANDOFF_LOGS      ?= $(BUILD)/handoff_logs
 HANDOFF_CHECKS    ?= $(BUILD)/handoff_checks
-HANDOFF_COMMITTED ?= $(CURDIR)/handoff
+HANDOFF_COMMITTED ?= $(CURDIR)/handoff$(if $(GRADE),/grade_$(GRADE))
 HANDOFF_SPEC      ?= $(CURDIR)/doc/interface.rst
 
 HANDOFF_SCRIPTS = $(CURDIR)/flow/handoff
@@ -57,7 +57,7 @@ TOP_HANDOFF_LIBERTY  = $(HANDOFF_STDCELL) $(HANDOFF_VIEWS)/dru_lane/dru_lane_slo
 
 # level, results folder, Liberty, mode
 handoff_sdc = HANDOFF_LIBERTY="$(3)" HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
-  HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)_$(4).sdc HANDOFF_SDC=$(HANDOFF_VIEWS)/$(1)/$(1)_$(4).sdc \
+  HANDOFF_MODE_SDC=$(SRC)/constraints/$(1)_$(4).sdc HANDOFF_SDC=$(HANDOFF_VIEWS)/$(1)/$(1)_$(4).sdc \
   timeout 1200 openroad -exit -no_init -threads 4 $(HANDOFF_SCRIPTS)/write_sdc.tcl \
   > $(HANDOFF_LOGS)/write_sdc_$(1)_$(4).log 2>&1 && test -s $(HANDOFF_VIEWS)/$(1)/$(1)_$(4).sdc \
   || { tail -20 $(HANDOFF_LOGS)/write_sdc_$(1)_$(4).log; false; }

@@ -62,7 +62,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max $input_budget  [all_inputs -no_clocks]
-set_input_delay  {*}$outside -max $bist_budget   [get_ports bist_*]
+set_input_delay  {*}$outside -max $bist_budget   [get_ports -filter "direction == input" bist_*]
 set_input_delay  {*}$outside -min 0.0            [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -max $result_budget [get_ports res_*]
