@@ -220,3 +220,76 @@ the frame start of stripes 1 to 3 and that of stripe 0 would have reached lane
 0 only. One snapshot is now taken for all four lanes at the frame boundary,
 which is the earliest frame start, and a write completing after it waits for
 the next frame (DRU Interface Specification, sections 4 and 6.1).
+
+5. 130 MHz Grade
+================
+
+The plan's section on the 130 MHz grade was reviewed in the same way, with
+release 1.1's figures at hand. Its four findings are entries 15 to 18 below,
+with their state after Run 19. The grade is not yet routed at the unit
+level, so no entry is closed by a netlist run.
+
+===  ========================  ======  ======================  =================
+No.  Failing case              Sev.    Fix                     Shown by
+===  ========================  ======  ======================  =================
+15   a register stage at       high    cycle compatible with   release 1.1's
+     pix\_ or ahead of the             release 1.1, no stage   bench, every run,
+     header decode breaks the          added                   at 7.692 ns
+     locked cycle counts
+16   the flat path out of the  high    that path's decision    flat timing at
+     lanes through                     from registered state,  7.692 ns, group
+     lane_realign and                  placed by the output    named
+     status_packer misses by           registers
+     about 0.70 ns
+17   a strip register on       high    per-lane snapshot       config case on
+     cfg\_ loads the previous          registers, never a      the grade
+     configuration                     stage
+18   the fixed lane outline    medium  repair area measured    lane placement at
+     leaves about 2% of cell           at placement            7.692 ns against
+     area for repair                                           the floorplan band
+===  ========================  ======  ======================  =================
+
+The results are given below.
+
+===  ======  =================================================================
+No.  Result  Run and figures
+===  ======  =================================================================
+15   pass    RTL only. The grade's bench (release 1.1's twelve runs and the
+             lane-alone runs, each with +period_ns=7.692) passes on the
+             grade's sources in Run 19: 251 Mpixel/s, 5,170 BIST cycles. No
+             netlist of the grade has run it yet.
+16   open    Run 19 traced the 0.15 ns of release 1.1 to ECO 1's placement of
+             the status packer's replacement cone, which a fresh placement
+             does not have (+0.592 ns at 7.692 ns on the placed unit). The
+             lane's result drivers are sized for 0.2 pF, and the group is
+             +0.990 ns at placement. Flat timing of the grade has not run.
+17   open    The config case passes on the grade's sources at 7.692 ns. The
+             cfg\_ paths have over 3.4 ns on the top's side and +1.5 ns in the
+             lane at placement, so the snapshot is not yet copied per lane.
+18   pass    Run 19, placement: 1,113,561 um2 at 7.692 ns against 1,113,849
+             um2 at 8.474 ns, 49% of the core in both. The first routed lane
+             came to 1,188,358 um2 (Run 18: 1,189,671 um2).
+===  ======  =================================================================
+
+**15. The bench checks the cycle counts exactly.** The bench expects each
+result 13 cycles after the pixel that completes its window and the BIST packet
+5,170 cycles after BIST_START. A register at the lane's pix\_ pins or ahead of
+the header decode would move both by a cycle. The grade keeps every stage of
+release 1.1 and closes timing by logic, placement and budgets (DRU
+Specification, section 13).
+
+**16. The worst path of the design was left out.** In release 1.1 the worst
+flat path runs from a lane's result register through the realignment's line
+start release and stripe 0's free slot to the status packer, across the strip.
+Its loss of 0.782 ns at the shorter period puts it at about -0.70 ns.
+
+**17. A register stage on cfg\_ loads the previous configuration.** Each lane
+copies cfg\_ when its own frame-start pixel is in its input register, and
+stripes 1 to 3 start lines up to 32 cycles ahead of stripe 0. A strip register
+on cfg\_ would make lanes 1 to 3 load one cycle late and refine a whole frame
+with the old configuration.
+
+**18. The lane outline leaves little room for repair.** The routed lane of
+release 1.1 fills 52.3% of its core against the floorplan check's 53%. The
+merged BIST collar registers stay merged, and the placement at 7.692 ns
+measures the repair area before routing.

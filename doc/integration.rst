@@ -247,3 +247,14 @@ lane     73.8 mW   TopMetal1 pins   0.074% (0.88 mV)    0.063% (0.75 mV)
 unit     308.0 mW  TopMetal2 strap  0.616% (7.39 mV)    0.579% (6.94 mV)
                    ends
 =======  ========  ===============  ==================  ==================
+
+9. The 130 MHz Grade
+====================
+
+The 130 MHz grade takes release 1.1's place in the chip with the same pins,
+pin order, outline and port budgets at the unit (3.8 ns in, 3.4 ns out), at
+a clock of 7.692 ns. Only the lane's own budgets change, as the DRU
+Specification gives them in section 13.2, because the chip does not see the
+lane's ports. The grade has not been routed at the unit level, so its port
+slack per group, lane clock insertion, IR drop and power at 130 MHz are not
+yet given, and release 1.1's figures in section 8 do not apply to it.

@@ -647,3 +647,80 @@ from release 1.0's only in the register named as reference pin of the port
 delays, the one whose clock arrival is nearest the mean, which the new
 registers moved. Release 1.0's constraint views and pin order are kept
 under handoff/release_1.0 for its own sign-off (make signoff-unit-1.0).
+
+13. Speed Grade 130 MHz
+=======================
+
+13.1 Compatibility
+------------------
+
+The 130 MHz grade is release 1.1 at a clock of 7.692 ns in the func and bist
+modes, for 1920x1080 at 120 frames/s (248.8 Mpixel/s). Its function is
+release 1.1's, the FRAME packet's bin-center count included. The unit's
+ports, pin positions and pin order, both outlines, the macro placement, the
+power grid and its feed, the routing layers and KERNEL_WIDTH 3 are those of
+release 1.1. Every cycle count stays: the 13-cycle pixel latency with its
+line-end and line-start rules, the 5,170 cycles from BIST_START to the BIST
+packet, and the timing of every status packet. Timing is therefore closed
+within release 1.1's register stages, and no stage is added to a pixel,
+configuration, status or BIST path. The scan shift clock, the
+uncertainties, the derates and the unit's port budgets (3.8 ns in, 3.4 ns
+out) do not change.
+
+The grade's sources are release 1.1's with ECO 1's patch applied, and the
+files under grade_130/ in place of their originals. make GRADE=130 builds
+them under build/grade_130.
+
+13.2 Lane Budgets
+-----------------
+
+The lane's port budgets are set again for 7.692 ns, as given below. Each is
+counted from the mean clock arrival at the registers, as in section 9.
+
+==================  ===============  ==============  ==========================
+Ports               Outside lane     Inside lane     Reason
+==================  ===============  ==============  ==========================
+pix\_, cfg\_        50% (3.846 ns)   50%             the top's registers had
+                                                     over 3.4 ns to spare on
+                                                     these paths, the lane's
+                                                     column counter none
+bist\_              60% (4.615 ns)   40%             as at 118 MHz, 1.9 ns to
+                                                     spare inside the lane
+res\_               70% (5.384 ns)   30%, 0.2 pF     the results cross the
+                                                     strip to the
+                                                     realignment, which needs
+                                                     the time
+other outputs       60%              40%             as at 118 MHz
+==================  ===============  ==============  ==========================
+
+13.3 Timing Changes
+-------------------
+
+Each change below keeps every cycle count and adds no register stage. The
+slack is the worst of the named path at the slow corner, at placement with
+ideal clocks (Run 19), before and after the change at 7.692 ns.
+
+=====================  ================================  =========  =========
+Unit                   Change and path                   Before     After
+=====================  ================================  =========  =========
+stripe_input           admission at a stripe's own       -0.514     +0.324
+                       frame word from gap_expired,
+                       bist_busy and admit_q, since
+                       that word makes the boundary
+                       equal to gap_expired; inputs to
+                       pix_valid
+lane_input             column counter's step and         -0.065     +0.647
+                       restart from registers,
+                       pix_line_start selects; pix\_
+                       to column_q (with 13.2)
+hist_slice             column enable held in eight       -0.897     not yet
+                       copies per slice, each for one               measured
+                       byte of the column registers;
+                       routed lane, column_valid_q to
+                       column_q
+=====================  ================================  =========  =========
+
+The hist_slice copies replace one register that synthesis shared between
+the four slices and that enabled 768 column flops. A copy loads only when
+its value changes, which keeps synthesis from merging the copies again, and
+holds the same value as before in every cycle.

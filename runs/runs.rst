@@ -89,6 +89,13 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 18     top    ECO, extracted      +0.199    0.00      +0.061    0         0      9,281,019   Run 18
 18     top    ECO, sign-off       +0.199    0.00      +0.061    --        0      --          Run 18
 18     unit   flat timing         +0.078    0.00      +0.053    --        --     --          Run 18
+19     lane   placed, unchanged   -0.162    -6.21     --        --        --     --          Run 19
+19     top    placed, unchanged   -0.636    -2.78     --        --        --     --          Run 19
+19     lane   placed              -0.017    -0.13     --        --        --     --          Run 19
+19     top    placed              +0.104    0.00      --        --        --     --          Run 19
+19     lane   clock tree          -0.074    -5.16     --        --        --     --          Run 19
+19     lane   global route        +0.005    0.00      --        --        --     --          Run 19
+19     lane   GDS, extracted      -0.897    -73.80    +0.058    0         0      1,188,358   Run 19
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -101,7 +108,10 @@ sign-off was stopped on a clock slew miss. Run E1 is ECO 1 on the routed
 unit of Run 17, and Run E2 the same ECO with the slew limit of its repair
 that closed setup. Run 18 is the release 1.1 build, made by make signoff as
 one command from a clean clone: its lane and top repeat Run 17 and its ECO
-repeats Run E2. The lane's placed utilization was
+repeats Run E2. Run 19 is the 130 MHz grade's trial at 7.692 ns
+(make GRADE=130), first with release 1.1's sources unchanged and then with
+the changes of its record. Its lane flow figures are the flow's own
+constraints, which leave scan_en free. The lane's placed utilization was
 52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

@@ -126,6 +126,35 @@ bench, traced in the test plan, section 4; and the GDS files differ from
 build to build in their time stamps, so a rebuilt GDS is compared with a
 released one by strmcmp, not by its checksum.
 
+## The 130 MHz grade (release 2.0, in progress)
+
+The 130 MHz grade carries 1920x1080 at 120 frames/s (248.8 Mpixel/s) in
+release 1.1's slot, pin and cycle compatible with it (specification,
+section 13). It is built from release 1.1's sources, ECO 1's patch applied,
+with the files under grade_130/ in place of their originals, by
+`make GRADE=130` into build/grade_130. Its sign-off configurations are
+signoff/dru_lane_130.toml and signoff/dru_130.toml with the specification's
+limits at 7.692 ns, and its bench is release 1.1's, every run with
++period_ns=7.692. `make signoff-130` builds and signs off the grade as
+`make signoff` does release 1.1.
+
+The grade is not signed off, and release 2.0 has not been made. Run 19
+(runs/19_grade_130_trial.rst) placed both levels at 7.692 ns and routed the
+lane once. What stands:
+
+| Item | State |
+|---|---|
+| Bench at 7.692 ns on the grade's sources, coverage, mutants | PASS at both levels: 251 Mpixel/s (limit 248.9), 14 cycles, 5,170 BIST cycles; lines 100%, branches 99.4% (lane) |
+| Placement at 7.692 ns, slow corner, ideal clocks | lane -0.017 ns (flow constraints), unit +0.104 ns; every path group of section 11 positive |
+| Timing changes | stripe admission and lane column counter from registers, lane budgets split again, result drivers for 0.2 pF, column enable in eight copies per slice |
+| First routed lane | -0.897 ns on the column enable's 15-buffer chain; the enable copies were made for it, and the lane's rerun is not recorded yet |
+| Unit past placement, flat timing, own checks, DRC, hand-off, release runs | not run |
+
+A mutant on the column counter's wrap (grade_130/rtl/lane/lane_input.sv,
+line 149, in lane 3) survives, because every line of the bench begins with
+a line start. The tests are locked for this job, so it stands as a listed
+weakness.
+
 ## Building and testing
 
 The tools are those of the machine: the `signoff` command (the project's
@@ -143,7 +172,9 @@ at both levels and on ECO 1's patched copy of the sources (after its model
 tests), takes the lane through global placement with its placement,
 floorplan and supply checks, places the top with the lane's early views, and
 runs `signoff run --early` on both placed databases, and the BIST isolation
-and reset checks with their selftests.
+and reset checks with their selftests. For the 130 MHz grade it runs the
+same sign-off groups on dru_lane_130 and dru_130 and takes the grade's lane
+through global placement with its checks and early sign-off.
 
 Other targets: `make cases` regenerates tests/cases. `make place-lane`, then
 `make cts-lane`, `make grt-lane`, `make route-lane`, `make finish-lane` and
@@ -180,5 +211,6 @@ extra rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
 | signoff/ | sign-off configurations, the specification's limits, open items |
 | handoff/ | the text views of the hand-off, generated, which sign-off compares with each rebuild; release 1.0's unit views in handoff/release_1.0 |
 | eco/ | ECO 1: the patch of the RTL, model, testbench and cases, its faults, and its make targets |
+| grade_130/ | the 130 MHz grade: its RTL, constraints and flow settings in place of release 1.1's, and the script that assembles its sources |
 | runs/ | run table, run records and layout pictures |
 | doc/ | specification, interface, review record, integration notes, test plan |
