@@ -159,6 +159,8 @@ Fast-corner hold on the first routed lane was +0.058 ns and slow-corner hold
   the known lane_input survivor (now line 444) and one on the column
   counter's wrap in lane 3 (lane_input line 149), which the bench never
   reaches because every line begins with a line start.
+- No layout picture of the grade was drawn, because make pictures writes
+  the same files as the 118 MHz grade's pictures.
 - The cfg\_ paths keep one snapshot register set at the top. They have over
   3.4 ns to spare on the top's side and +1.5 ns in the lane at placement, so
   no per-lane copy was added. The bench's config case passes at 7.692 ns.
