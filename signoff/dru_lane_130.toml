@@ -14,6 +14,7 @@ model = ["build/grade_130/src/tb/dru_fault_pkg.sv", "build/grade_130/src/tb/sram
 # Port budgets at 7.692 ns (DRU Specification, 130 MHz grade): pixel and
 # configuration inputs half outside and half inside the lane, the BIST
 # command 60% outside, results 70% outside with the lane driving 0.2 pF.
+# Scan shift keeps the 118 MHz grade's constraints.
 # The drivers and load stand for the top's buffers.
 [[timing.port]]
 name   = "clk"
@@ -29,10 +30,12 @@ against    = "mean"
 
 [[timing.port]]
 name      = "bist_*"
+modes     = ["func", "bist"]
 input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name       = "res_*"
+modes      = ["func", "bist"]
 output_pct = [0.0, 70.0]
 load_ff    = 200
 
