@@ -142,8 +142,21 @@ buffered it as a chain of 15 buffers, one of them a buf_1 into 0.276 pF. The
 enable is now held in eight copies per slice, each for one byte of the three
 column registers (24 flops). A copy loads only when its value changes, so
 synthesis keeps the 32 copies apart (checked in the synthesized netlist),
-and the value is the same as before in every cycle. The lane was run again
-with this change, and its result belongs to the next record.
+and the value is the same as before in every cycle.
+
+The lane was run again with this change. At this record's writing it had
+reached the route repair, whose extraction before repair read -0.489 ns
+(against -0.837 ns in the first pass). The column paths were gone from the
+worst endpoints. The two worst were the enables of the hist2 and hist3
+memory clock gates, whose clock leads the register tree::
+
+    u_gate_hist3.u_gate/GATE (sg13g2_lgcp_1)    7.925    8.415   -0.489 (VIOLATED)
+    u_gate_hist2.u_gate/GATE (sg13g2_lgcp_1)    7.924    8.412   -0.488 (VIOLATED)
+    u_slice3.column_q[9]$_DFFE_PN0P_/SCE        9.027    9.119   -0.092 (VIOLATED)
+
+The SCE endpoints are the scan enable at the functional period, which only
+the flow's constraints time. The repair's result and the clock gates' path
+belong to the next record.
 
 Fast-corner hold on the first routed lane was +0.058 ns and slow-corner hold
 +0.116 ns.
