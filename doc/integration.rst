@@ -33,11 +33,11 @@ scan_en     tied low in operation
 ==========  ==============================================================
 
 The release of rst_n is synchronized inside the unit. Words sampled by the
-first two rising edges of clk after rst_n rises are ignored, and no frame
-boundary is recognized in the 64 cycles after it (DRU Interface Specification,
-sections 6.1 and 6.5). The first frame must therefore start at least 64 cycles
-after the release, or it is dropped. While test_mode is high, rst_n drives the
-internal resets directly.
+first two rising edges of clk after rst_n rises are ignored. Words sampled by
+the first 64 rising edges of clk after rst_n rises make no frame boundary (DRU
+Interface Specification, sections 6.1 and 6.5). The first frame start must
+therefore be sampled by a later edge, or its frame is dropped. While test_mode
+is high, rst_n drives the internal resets directly.
 
 3. Pins and Abutment
 ====================
@@ -78,8 +78,8 @@ The unit has no flow control. The matcher must keep to the rules below (DRU
 Interface Specification, section 3.2):
 
 * Each stripe carries at most one word every two cycles.
-* A line of stripe s is exactly W pixel words (482, 499, 499 and 497 at
-  K = 5), and frame_start is high only together with line_start.
+* A line of stripe s is exactly W pixel words (481, 497, 497 and 496 at
+  K = 3), and frame_start is high only together with line_start.
 * Own column j arrives on all four stripes within one cycle, so stripes 1 to 3
   start each line 2L cycles ahead of stripe 0.
 * The four frame starts of a frame arrive within 2L+1 cycles, and two frames
@@ -87,9 +87,9 @@ Interface Specification, section 3.2):
 * Packet words are sent on stripe 0 only, and only between lines.
 
 The formatter must take a word in every cycle in which out{s}_valid is high.
-Output stripe 3 carries up to H+1 result words on consecutive cycles at each
-line end, and out0 carries status packet words, marked by out0_packet, in
-cycles free of result words.
+Output stripe 3 carries two result words on consecutive cycles at each line
+end, and out0 carries status packet words, marked by out0_packet, in cycles
+free of result words.
 
 5. Power
 ========

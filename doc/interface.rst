@@ -123,7 +123,8 @@ quarter pixels (0 to 511), its confidence is 0 to 15 and its guide intensity
 0 to 255. A line of stripe s is exactly W pixel words, the first with
 in{s}_line_start high. The first line of a frame also has in{s}_frame_start
 high on its first word. in{s}_frame_start is high only together with
-in{s}_line_start. Rows count from 0 at the frame start.
+in{s}_line_start. Rows count from 0 at the frame start. A frame can have any
+number of rows.
 
 The matcher keeps to these rules:
 
@@ -159,10 +160,11 @@ Opcode  Name          Words  Content
 other   ignored       1      no effect
 ======  ============  =====  ==============================================
 
-The data word of a WRITE is the next packet word of stripe 0 after the header,
-and has in0_line_start low. A WRITE whose header is followed by another header
-or by a pixel word is discarded. A data word without a header is ignored. A
-WRITE to an address that names no register has no effect.
+Other payload bits are ignored. The data word of a WRITE is the next packet
+word of stripe 0 after the header, and has in0_line_start low. A WRITE whose
+header is followed by another header or by a pixel word on stripe 0 is
+discarded. A data word without a header is ignored. A WRITE to an address that
+names no register has no effect.
 
 4. Configuration Registers
 ==========================
@@ -184,7 +186,8 @@ A write changes the written register at once, and a READBACK reports the
 written values. Refinement uses a snapshot of all registers taken at each frame
 boundary (section 6.1), so one frame is refined with one configuration in all
 four lanes. A write that completes after a frame boundary takes effect at the
-next one.
+next one. A write whose data word is in the cycle of a frame boundary is in
+that frame's snapshot.
 
 5. Result Words
 ===============
@@ -210,13 +213,15 @@ Bits   Field
 ----------------------------------
 
 A frame boundary is a frame-start pixel word, on any stripe, that follows no
-other frame-start pixel word on any stripe within the 64 cycles before it. In
-the 64 cycles after rst_n rises no frame boundary is recognized. A frame start
-that is not a boundary belongs to the frame of the boundary before it.
+other frame-start pixel word on any stripe within the 64 cycles before it.
+Words sampled by the first 64 rising edges of clk after rst_n rises make no
+frame boundary. A frame start that is not a boundary belongs to the frame of
+the boundary before it.
 
 At each boundary the configuration snapshot is taken and the frame is admitted
 or dropped as a whole. It is admitted when no BIST is pending or running,
-otherwise every stripe's words of that frame are dropped. A stripe's words are
+otherwise every stripe's words of that frame are dropped. A boundary in the
+cycle of an accepted BIST_START header drops its frame. A stripe's words are
 passed to its lane from that stripe's own frame start of an admitted frame.
 After a reset the unit drops all pixel words until it admits a frame at a
 boundary.
@@ -284,7 +289,17 @@ when a pixel word was dropped between the BIST_START and the end of the test.
 A CONFIG packet is queued by a READBACK and reports the registers as written.
 
 When several packets are queued, BIST goes first, then FRAME, then CONFIG.
-A second request of a type that is still queued is merged with it.
+A request of a type whose packet waits behind another packet is merged with
+that packet, and a merged CONFIG packet reports the values written before the
+last READBACK's header. A READBACK whose header is on the pins in the cycle in
+which the last word of the packet ahead of a waiting CONFIG packet leaves gets
+a packet of its own.
+
+A header leaves in the first free cycle from the third cycle after its request.
+The request is made in the cycle in which the READBACK header is on the pins,
+in the cycle in which the line-start words of the next frame's first line
+leave, or in cycle 5,167 of a test. A header follows the previous packet's last
+word by at least two cycles.
 
 6.4 BIST
 --------
@@ -292,12 +307,14 @@ A second request of a type that is still queued is merged with it.
 A BIST_START is accepted when no test is running. From the cycle after its
 header, every pixel word on every stripe is dropped until a frame is admitted
 at a boundary after the test. The frame in progress is therefore cut, and its
-remaining result words do not leave. A frame is in progress once stripe 0's
-frame start of it has arrived. A frame admitted at a boundary whose stripe-0
-frame start has not arrived yet is dropped whole, and the frame before it is
-still reported when the next admitted frame leaves. The test runs March C- on
-all 20 macros in parallel and sends a BIST packet. A BIST_START during a test
-is ignored.
+remaining result words do not leave. Results of pixel words sampled up to the
+header still leave. A frame is in progress once stripe 0's frame start of it
+has arrived. A frame admitted at a boundary whose stripe-0 frame start has not
+arrived yet is dropped whole, and the frame before it is still reported when
+the next admitted frame leaves. The frame before a boundary in the cycle of
+an accepted BIST_START header is cut in the same way. The test
+runs March C- on all 20 macros in parallel and sends a BIST packet. A
+BIST_START during a test is ignored.
 
 The length of a test is exact. Counting the cycle in which the BIST_START
 header is on the pins as cycle 0, the test takes cycles 1 to 5,167 in the
@@ -357,6 +374,10 @@ WRITE or READBACK during a test            accepted as outside a test
 status word and result word on out0        the result word leaves, the status word
                                            waits for the next free cycle
 two status packets queued                  BIST, then FRAME, then CONFIG
+READBACK while a CONFIG packet waits       merged, and the packet reports the
+                                           values written before the last
+                                           READBACK's header
+READBACK as the packet ahead ends          a CONFIG packet of its own
 reset during traffic                       words in flight lost, outputs low,
                                            traffic resumes at an admitted frame
 word in the first two cycles after reset   ignored
