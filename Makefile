@@ -11,24 +11,27 @@ NUM_CORES    ?= 8
 
 export TMPDIR       := /tmp
 
-# Speed grade. Without GRADE make builds release 1.1, the 118 MHz grade,
-# under build/. GRADE=130 builds the 130 MHz grade under build/grade_130
-# from its own source tree (grade_130/mirror.sh), with its own flow settings
-# and sign-off configurations.
+# Speed grade. Without GRADE make builds the 118 MHz grade under build/.
+# GRADE=130 builds the 130 MHz grade under build/grade_130, with the files
+# under grade_130/ in place of their originals, its own flow settings and
+# sign-off configurations.
 GRADE ?=
 
-# The flow reads a copy of the sources that rsync -c updates only where the
-# content changed, so a stage restarts on new content and never on a date
+# The flow reads the sources with ECO 1's patch (flow/sources.sh), in a copy
+# that rsync -c updates only where the content changed, so a stage restarts
+# on new content and never on a date. The patched bench reads its cases from
+# build/eco/src/tests/cases, so that copy is made for the grade too.
+PATCHED      := $(shell bash flow/sources.sh build/eco/src build/eco/src > /dev/null && echo done)
 ifeq ($(GRADE),)
 GRADE_SUFFIX :=
 BUILD        := $(CURDIR)/build
-SRC          := $(BUILD)/src
-MIRROR       := $(shell mkdir -p $(SRC) && rsync -rc --delete design.json designs rtl constraints flow $(SRC)/ && echo done)
+SRC          := $(BUILD)/eco/src
+MIRROR       := $(PATCHED)
 else ifeq ($(GRADE),130)
 GRADE_SUFFIX := _130
 BUILD        := $(CURDIR)/build/grade_130
 SRC          := $(BUILD)/src
-MIRROR       := $(shell bash grade_130/mirror.sh $(SRC) build/grade_130/src > /dev/null && echo done)
+MIRROR       := $(if $(PATCHED),$(shell bash flow/sources.sh $(SRC) build/grade_130/src grade_130 7.692 > /dev/null && echo done))
 else
 $(error GRADE is empty or 130, not $(GRADE))
 endif
@@ -64,13 +67,12 @@ cases-check:
 
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 
-# The ECO's bench, coverage and mutants run on the patched copy of the
+# The unit's bench, coverage and mutants run on the patched copy of the
 # sources
 .PHONY: ci-signoff
-ci-signoff: eco-src
+ci-signoff:
 	signoff run signoff/dru_lane.toml --only $(SIGNOFF_CI) --out build/ci/dru_lane
 	signoff run signoff/dru.toml --only $(SIGNOFF_CI) --out build/ci/dru
-	signoff run signoff/dru_eco.toml --only $(SIGNOFF_CI) --out build/ci/dru_eco
 
 # Both levels placed, their checks, and the early sign-off of each
 .PHONY: ci-layout
@@ -106,8 +108,7 @@ ci-grade-layout:
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/test_model.py
-	$(MAKE) --no-print-directory eco-src
-	cd $(ECO_SRC) && python3 -m pytest -q tests/test_model.py
+	cd $(SRC) && python3 -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-signoff ci-layout ci-130
 
@@ -388,9 +389,8 @@ check-power-sources:
 # ============================================================================
 
 # Each stage is its own make call, because ORFS must not run stages side by
-# side. The lane is built first. Its sign-off then runs beside the unit's
-# stages: release 1.0's unit, which is the ECO's start, and ECO 1 on it. The
-# ECO'd unit, which ships, is signed off once the lane's run is done, since
+# side. The lane is built first, and its sign-off then runs beside the
+# unit's stages. The unit is signed off once the lane's run is done, since
 # its check levels reads the lane's report. Every check runs even after
 # another has failed, and the target fails if any did.
 LEVEL_STAGES = place cts grt route finish
@@ -398,24 +398,12 @@ LEVEL_STAGES = place cts grt route finish
 # Flat timing and the hand-off read the extraction of each level's own
 # sign-off run
 SIGNOFF_LANE = build/signoff/dru_lane$(GRADE_SUFFIX)
-SIGNOFF_TOP  = build/signoff/dru
-SIGNOFF_ECO  = build/signoff/dru_eco
 
-# The unit that ships. In release 1.1 it is the ECO'd unit of release 1.0;
-# the 130 MHz grade carries ECO 1 in its sources, so its unit is the flow's.
-ifeq ($(GRADE),)
-SHIP_RESULTS = $(ECO_RESULTS)
-SHIP_STAGES  = eco-top
-SHIP_TOML    = signoff/dru_eco.toml
-SIGNOFF_SHIP = $(SIGNOFF_ECO)
-SHIP_BENCH   = $(CURDIR)/$(ECO_SRC)/tb
-else
+# The unit that ships is the flow's, built from the patched sources
 SHIP_RESULTS = $(TOP_RESULTS)
-SHIP_STAGES  =
 SHIP_TOML    = signoff/dru$(GRADE_SUFFIX).toml
 SIGNOFF_SHIP = build/signoff/dru$(GRADE_SUFFIX)
 SHIP_BENCH   = $(SRC)/tb
-endif
 
 # The lane's sign-off takes 6 cores beside the unit's 8-thread stages
 SIGNOFF_LANE_CORES ?= 6
@@ -436,7 +424,6 @@ signoff:
 	status=0; \
 	signoff run -j $(SIGNOFF_LANE_CORES) signoff/dru_lane$(GRADE_SUFFIX).toml > $(SIGNOFF_LANE).log 2>&1 & lane=$$!; \
 	{ $(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) \
-	  $(foreach stage,$(SHIP_STAGES),$(MAKE) --no-print-directory $(stage) &&) \
 	  $(MAKE) --no-print-directory handoff-views-unit; } || { wait $$lane; exit 1; }; \
 	wait $$lane || status=1; \
 	cat $(SIGNOFF_LANE).log; \
@@ -465,26 +452,11 @@ unit-checks:
 	  TOP_SPEF_FAST=$(SIGNOFF_SHIP)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
-# Release 1.0's unit, as Run 17 signed it off, after make signoff has built
-# it: its own constraint views, sign-off, checks and hand-off package
-.PHONY: signoff-unit-1.0
-signoff-unit-1.0:
-	$(MAKE) --no-print-directory handoff-views UNIT_RESULTS=$(TOP_RESULTS) \
-	  HANDOFF_VIEWS=$(CURDIR)/build/handoff_views_1.0
-	status=0; \
-	signoff run signoff/dru.toml || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-power-sources || status=1; \
-	$(MAKE) --no-print-directory handoff UNIT_RESULTS=$(TOP_RESULTS) SIGNOFF_UNIT=$(SIGNOFF_TOP) \
-	  HANDOFF_DIR=$(CURDIR)/build/handoff_1.0 HANDOFF_LANE_LEF=$(LANE_RESULTS)/dru_lane.lef || status=1; \
-	exit $$status
-
 # ============================================================================
 # Own checks on the netlists
 # ============================================================================
 
 -include checks/checks.mk
-include eco/eco.mk
 
 # ============================================================================
 # Hand-off views

@@ -131,7 +131,15 @@ random2                                     as random1, with extreme register
 long_frame                                  a frame of 1,093 rows whose
                                             bin-center count saturates, then
                                             a frame of one row (section 5)
+workload_k7                                 the workload case for a unit of
+                                            KERNEL_WIDTH 7 (stripe widths 483,
+                                            501, 501 and 498)
 ==============  ==========================  ==================================
+
+The workload_k7 case is written at K = 7 whatever width the generator is given.
+Its run is an extra bench of the unit's sign-off configuration, which defines
+DRU_TB_KERNEL_WIDTH=7, so that the testbench builds dru with that width. The
+coverage and mutant checks run it. Every other case is run at the built width.
 
 The fault plusargs select memory m of lane k (m = 0 to 3 for hist0 to hist3,
 4 for the row store) and force one bit of its read data to the given value.

@@ -2,7 +2,13 @@
 // dru_tb.sv : self-checking DRU top-level testbench
 // ============================================================================
 
-module dru_tb;
+module dru_tb #(
+`ifdef DRU_TB_KERNEL_WIDTH
+  parameter int KERNEL_WIDTH = `DRU_TB_KERNEL_WIDTH
+`else
+  parameter int KERNEL_WIDTH = dru_pkg::KERNEL_WIDTH
+`endif
+);
 
   import dru_fault_pkg::plant;
 
@@ -51,7 +57,9 @@ module dru_tb;
   logic [3:0][14:0] out_data;
   logic [3:0]       out_packet;
 
-  dru dut (
+  dru #(
+    .KERNEL_WIDTH (KERNEL_WIDTH)
+  ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),

@@ -644,6 +644,13 @@ CASES = {
     "holes":          case_holes,
     "random1":        lambda kernel_width: case_random(kernel_width, 2001, False),
     "random2":        lambda kernel_width: case_random(kernel_width, 2002, True),
+    "workload_k7":    case_workload,
+}
+
+# Cases for a unit built with another kernel width than the package's. The
+# bench elaborates dru with DRU_TB_KERNEL_WIDTH for them.
+KERNEL_WIDTHS = {
+    "workload_k7": 7,
 }
 
 
@@ -664,6 +671,7 @@ def expected_entry(kind, cycle, word):
 
 
 def build(name, kernel_width, folder):
+    kernel_width = KERNEL_WIDTHS.get(name, kernel_width)
     case = CASES[name](kernel_width)
     entries = case.stim.entries(junk=random.Random(zlib.crc32(name.encode())))
     model = dm.TopModel(kernel_width, bist_fails=case.bist_fails)

@@ -21,8 +21,8 @@ ANTENNA_RUN    = timeout 600 openroad -exit -no_init -no_splash -threads 1 -pyth
 
 # The routed database, not the final netlist, because the netlist leaves out
 # the antenna diodes that the router placed on the port nets
-# The LEF is replaced only when its content changes, because the ECO and
-# the lane's sign-off may read it while make signoff calls this again
+# The LEF is replaced only when its content changes, because the unit's
+# stages and the lane's sign-off may read it while make signoff calls this again
 .PHONY: lef-lane-antenna
 lef-lane-antenna:
 	mkdir -p $(dir $(ANTENNA_LANE_OUT)) $(ANTENNA_LOGS)

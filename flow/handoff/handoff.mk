@@ -6,12 +6,9 @@
 # finished run kept elsewhere: make handoff LANE_RESULTS=... UNIT_RESULTS=...
 # SIGNOFF_LANE=... SIGNOFF_UNIT=... HANDOFF_DIR=...
 #
-# The unit that ships is the ECO'd unit of release 1.1: its GDS, netlist,
-# SPEF and constraints come from the ECO's database and the ECO's own
-# sign-off run. Release 1.0's package is written with
-# make handoff UNIT_RESULTS=$(TOP_RESULTS) SIGNOFF_UNIT=$(SIGNOFF_TOP).
-# The lane's views are those of release 1.0, with the antenna areas on the
-# pins of its LEF (make lef-lane-antenna).
+# The unit's GDS, netlist, SPEF and constraints come from its final
+# database and its own sign-off run. The lane's LEF carries the antenna
+# areas of its pins (make lef-lane-antenna).
 UNIT_RESULTS ?= $(SHIP_RESULTS)
 SIGNOFF_UNIT ?= $(SIGNOFF_SHIP)
 HANDOFF_LANE_LEF ?= $(LANE_RESULTS)/dru_lane_antenna.lef

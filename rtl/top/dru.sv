@@ -255,7 +255,9 @@ module dru #(
   logic [3:0]       res_valid;
   logic [3:0][14:0] res_data;
 
-  dru_lane u_lane0 (
+  dru_lane #(
+    .KERNEL_WIDTH (KERNEL_WIDTH)
+  ) u_lane0 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
@@ -288,7 +290,9 @@ module dru #(
     .bist_fail            (lane_fail[0])
   );
 
-  dru_lane u_lane1 (
+  dru_lane #(
+    .KERNEL_WIDTH (KERNEL_WIDTH)
+  ) u_lane1 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
@@ -321,7 +325,9 @@ module dru #(
     .bist_fail            (lane_fail[1])
   );
 
-  dru_lane u_lane2 (
+  dru_lane #(
+    .KERNEL_WIDTH (KERNEL_WIDTH)
+  ) u_lane2 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
@@ -354,7 +360,9 @@ module dru #(
     .bist_fail            (lane_fail[2])
   );
 
-  dru_lane u_lane3 (
+  dru_lane #(
+    .KERNEL_WIDTH (KERNEL_WIDTH)
+  ) u_lane3 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
