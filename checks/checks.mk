@@ -190,9 +190,12 @@ check-flat-timing: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
 
 # The check must stop on a missing SPEF before any session, and on a copy of
 # the functional SDC with the period cut by 4 ns it must fail with setup
-# exactly 4 ns worse and hold unchanged
+# exactly 4 ns worse and hold unchanged. With a capacitance limit of 0.1 pF
+# on every driver it must fail on the drivers of the nets across the lane
+# pins, since the result nets carry about 0.3 pF.
 FLAT_SELFTEST = $(FLAT_OUT)/selftest
 FLAT_CUT_SDC  = $(FLAT_SELFTEST)/dru_func_cut.sdc
+FLAT_CAP_SDC  = $(FLAT_SELFTEST)/dru_func_capacitance.sdc
 
 .PHONY: check-flat-timing-selftest
 check-flat-timing-selftest: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
@@ -214,7 +217,13 @@ check-flat-timing-selftest: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
 	grep -q "^ERROR: func slow setup WNS " $(FLAT_SELFTEST)/cut.log
 	grep -q "^FAIL flat_timing$$" $(FLAT_SELFTEST)/cut.log
 	$(CHECK_PY)/flat_timing.py compare $(FLAT_SELFTEST)/reference $(FLAT_SELFTEST)/cut --setup-shift 4.0
-	@echo "SELFTEST PASS: flat_timing stops on a missing SPEF and fails the cut period by exactly 4 ns"
+	{ cat $(SRC)/constraints/dru_func.sdc; echo "set_max_capacitance 0.100 [current_design]"; } > $(FLAT_CAP_SDC)
+	$(FLAT_RUN) --modes func --corners slow --sdc func=$(FLAT_CAP_SDC) --out $(FLAT_SELFTEST)/capacitance \
+	  > $(FLAT_SELFTEST)/capacitance.log 2>&1; test $$? -eq 1
+	grep "capacitance and fanout violators" $(FLAT_SELFTEST)/capacitance.log
+	grep -q "^ERROR: func slow [0-9]* slew, capacitance and fanout violators, [1-9][0-9]* of them on nets across the lane pins$$" \
+	  $(FLAT_SELFTEST)/capacitance.log
+	@echo "SELFTEST PASS: flat_timing stops on a missing SPEF, fails the cut period by exactly 4 ns and fails boundary drivers over a capacitance limit"
 
 # ----------------------------------------------------------------------------
 # Worst slack of each port group from sign-off's own constraints and SPEF

@@ -31,8 +31,10 @@ COLUMNS = (
     ("into_hold",   "in hold"),
     ("out_setup",   "out setup"),
     ("out_hold",    "out hold"),
+    ("bist_setup",  "BIST setup"),
+    ("bist_hold",   "BIST hold"),
 )
-SLACKS = ("setup_wns", "hold_wns", "cross_setup", "cross_hold")
+SLACKS = ("setup_wns", "hold_wns", "cross_setup", "cross_hold", "bist_setup", "bist_hold")
 
 
 class CheckError(Exception):
@@ -468,6 +470,33 @@ def electrical_violators(session, text):
     return counts
 
 
+def boundary_electrical(session, text):
+    """Worst slack of each limit over the nets across the lane pins, and the
+    count of violators among them."""
+    worst = {}
+    count = 0
+    kind  = None
+    for line in text.splitlines():
+        heading = re.match(r"^((?:max|min) (\w+))\s*$", line)
+        if heading:
+            kind = heading.group(1)
+            continue
+        match = re.search(r"(-?\d+\.\d+)\s+\((MET|VIOLATED)\)\s*$", line)
+        if not match:
+            continue
+        if kind is None:
+            raise CheckError(f"{session['mode']} {session['corner']}: boundary_electrical.rpt has a "
+                             f"check before any section heading")
+        slack = float(match.group(1))
+        worst[kind] = min(worst.get(kind, slack), slack)
+        count += match.group(2) == "VIOLATED"
+    for kind in ("max slew", "max capacitance"):
+        if kind not in worst:
+            raise CheckError(f"{session['mode']} {session['corner']}: boundary_electrical.rpt "
+                             f"holds no {kind} check")
+    return worst, count
+
+
 def parse_reports(session):
     summary = read_report(session, "summary.rpt")
     figures = {
@@ -478,7 +507,7 @@ def parse_reports(session):
     }
     figures["cross_setup"], figures["cross_setup_paths"] = path_slacks(session, "cross_setup.rpt")
     figures["cross_hold"],  figures["cross_hold_paths"]  = path_slacks(session, "cross_hold.rpt")
-    for name in ("into_setup", "into_hold", "out_setup", "out_hold"):
+    for name in ("into_setup", "into_hold", "out_setup", "out_hold", "bist_setup", "bist_hold"):
         figures[name], figures[name + "_paths"] = path_slacks(session, name + ".rpt")
     figures["arrivals"] = re.findall(r"^clock arrival (.*)$", summary, re.MULTILINE)
     if len(figures["arrivals"]) != 3:
@@ -502,6 +531,7 @@ def parse_reports(session):
                              f"in annotation.rpt, so the SPEF annotation is unknown")
         drivers[key] = int(match.group(1))
     electrical = electrical_violators(session, read_report(session, "electrical.rpt"))
+    boundary, boundary_violators = boundary_electrical(session, read_report(session, "boundary_electrical.rpt"))
 
     figures.update({
         "mode":        session["mode"],
@@ -518,6 +548,8 @@ def parse_reports(session):
         "partial":     drivers["partial"],
         "electrical":  sum(electrical.values()),
         "violators":   electrical,
+        "boundary":    boundary,
+        "boundary_violators": boundary_violators,
     })
     return figures
 
@@ -555,7 +587,10 @@ def write_summary(args, results, failures):
         lines.append(f"{tag}: {figures['unannotated']} unannotated and {figures['partial']} partly "
                      f"annotated drivers (not judged here)")
         violators = ", ".join(f"{kind} {count}" for kind, count in figures["violators"].items())
-        lines.append(f"{tag}: violators of {violators} (not judged here)")
+        lines.append(f"{tag}: violators of {violators}")
+        margins = ", ".join(f"{kind} {slack:.3f}" for kind, slack in sorted(figures["boundary"].items()))
+        lines.append(f"{tag}: nets across the lane pins, worst slack of {margins}, "
+                     f"{figures['boundary_violators']} violators")
         for note in figures["notes"]:
             lines.append(f"{tag}: ESTIMATE, {note}")
     lines.append("")
@@ -603,6 +638,10 @@ def run(args):
         if figures["joined"] and figures["partial"]:
             failures.append(f"ERROR: {figures['mode']} {figures['corner']} {figures['partial']} drivers "
                             f"partly annotated in the SPEF of both levels")
+        if figures["electrical"] or figures["boundary_violators"]:
+            failures.append(f"ERROR: {figures['mode']} {figures['corner']} {figures['electrical']} slew, "
+                            f"capacitance and fanout violators, {figures['boundary_violators']} of them "
+                            f"on nets across the lane pins")
         for key in SLACKS:
             if figures[key] < 0:
                 title = dict(COLUMNS)[key]

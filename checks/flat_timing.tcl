@@ -72,32 +72,26 @@ if {$::env(FLAT_SPEF) ne ""} {
 # BIST enable across the lane boundary
 # ----------------------------------------------------------------------------
 
-# The SDC finds the controller's enable register by fan-in from the lanes'
-# bist_enable pins, which are hierarchical here. The value must arrive at
-# every lane's own enable register. Where it does not, the register is found
-# again by fan-in from those leaf pins and set here.
-proc lane_values {pins} {
-  lmap pin $pins {sta::pin_sim_logic_value $pin}
+# Each lane selects its macros' functional or BIST pins at its own enable
+# register, so the mode is set on that register's output. The controller's
+# enable register and the transfer into the lanes stay timed.
+if {[llength $lane_registers] != [llength $lanes]} {
+  error "bist_enable reaches [llength $lane_registers] registers in [llength $lanes] lanes"
+}
+set lane_enables [get_pins -of_objects [get_cells -of_objects $lane_registers] -filter "lib_pin_name == Q"]
+if {[llength $lane_enables] != [llength $lanes]} {
+  error "[llength $lane_enables] Q pins on the lanes' [llength $lanes] enable registers"
 }
 
 set bist_value [dict get {func 0 bist 1 shift X} $mode]
 set bist_note  "bist_enable: no case analysis in mode $mode"
 if {$bist_value ne "X"} {
-  if {[llength $lane_registers] != [llength $lanes]} {
-    error "bist_enable reaches [llength $lane_registers] registers in [llength $lanes] lanes"
-  }
-  set values [lsort -unique [lane_values $lane_registers]]
-  set how    "SDC"
+  set_case_analysis $bist_value $lane_enables
+  set values [lsort -unique [lmap pin $lane_enables {sta::pin_sim_logic_value $pin}]]
   if {$values ne $bist_value} {
-    set sources [get_fanin -to $lane_registers -flat -only_cells -startpoints_only]
-    set_case_analysis $bist_value [get_pins -of_objects $sources -filter "lib_pin_name == Q"]
-    set values [lsort -unique [lane_values $lane_registers]]
-    set how    "fan-in from the lane registers"
+    error "bist_enable is $values at the lane enable registers, expected $bist_value"
   }
-  if {$values ne $bist_value} {
-    error "bist_enable is $values at the lane registers, expected $bist_value"
-  }
-  set bist_note "bist_enable: $bist_value at [llength $lane_registers] lane registers, set by $how"
+  set bist_note "bist_enable: $bist_value at [llength $lane_enables] lane enable registers"
 }
 
 # ----------------------------------------------------------------------------
@@ -121,6 +115,10 @@ report_tns -min -digits 3                   >> $reports/summary.rpt
 
 report_checks -path_delay max {*}$format     > $reports/setup.rpt
 report_checks -path_delay min {*}$format     > $reports/hold.rpt
+
+# The controller's enable into each lane's enable register
+report_checks -path_delay max -to $lane_registers {*}$format > $reports/bist_setup.rpt
+report_checks -path_delay min -to $lane_registers {*}$format > $reports/bist_hold.rpt
 
 report_checks -path_delay max -through $boundary -group_path_count 10 {*}$format \
   > $reports/cross_setup.rpt
@@ -198,6 +196,14 @@ report_check_types -max_delay -min_delay -recovery -removal -min_pulse_width \
   -violators -format slack_only                   > $reports/violators.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/electrical.rpt
+
+# Every net across a lane pin, with the worst pin of each limit, so that the
+# margins of the boundary drivers are seen besides the violators
+set boundary_report [open $reports/boundary_electrical.rpt w]
+close $boundary_report
+foreach net [lsort -unique [get_nets -of_objects $boundary]] {
+  report_check_types -max_slew -max_capacitance -max_fanout -net $net >> $reports/boundary_electrical.rpt
+}
 report_parasitic_annotation -report_unannotated   > $reports/annotation.rpt
 
 puts "flat_timing: $mode done"

@@ -26,10 +26,11 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# BIST off: the macros run on their functional pins. The enables are cut at
-# the port because case analysis does not pass the lane's port registers.
-set_case_analysis 0 [get_ports bist_enable]
-set_case_analysis 0 [get_ports bist_hold]
+# BIST off: the macros run on their functional pins. The selection is set at the
+# lane's own enable register, so that the transfer from the port into it is
+# timed like any other input.
+set enable_register [get_fanout -from [get_ports bist_enable] -flat -only_cells -endpoints_only]
+set_case_analysis 0 [get_pins -of_objects $enable_register -filter "lib_pin_name == Q"]
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -38,6 +39,11 @@ set_case_analysis 0 [get_ports bist_hold]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
+
+# The result nets cross up to 2.5 mm of the top's strip to the realignment
+# and carry 0.27 to 0.30 pF there, so the lane's repair sizes its result
+# drivers for the top's largest load.
+set_load 0.300 [get_ports res_*]
 
 # ----------------------------------------------------------------------------
 # Port budgets: 60% of the period outside the lane, 40% inside

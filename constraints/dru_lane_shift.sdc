@@ -35,6 +35,11 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
+# The result nets cross up to 2.5 mm of the top's strip to the realignment
+# and carry 0.27 to 0.30 pF there, so the lane's repair sizes its result
+# drivers for the top's largest load.
+set_load 0.300 [get_ports res_*]
+
 # ----------------------------------------------------------------------------
 # Port budgets: 60% of the period outside the lane, 40% inside
 # ----------------------------------------------------------------------------

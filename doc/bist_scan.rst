@@ -315,8 +315,9 @@ the macro clocks arrived at 1.013 to 1.121 ns against a register tree mean of
 The func and bist modes have the same pin settings. The unit enters bist when
 it accepts a BIST_START and returns to func at the end of the test. They are
 timed as separate modes because the macros' functional pins are timed in one
-and their BIST pins in the other, by case analysis on the controller's enable
-register. The behaviour in each mode is listed below.
+and their BIST pins in the other, by case analysis on each lane's own enable
+register. The transfer from the controller's enable register into the lanes
+is timed in both. The behaviour in each mode is listed below.
 
 =====================  =======================  =======================  ======================
 Item                   func                     bist                     shift

@@ -261,8 +261,8 @@ No.  Result  Run and figures
 16   open    Run 19 traced the 0.15 ns of release 1.1 to ECO 1's placement of
              the status packer's replacement cone, which a fresh placement
              does not have (+0.592 ns at 7.692 ns on the placed unit). The
-             lane's result drivers are sized for 0.2 pF, and the group is
-             +0.990 ns at placement. Flat timing of the grade has not run.
+             lane's result drivers are sized for the top's load of 0.3 pF.
+             The group was +0.990 ns at placement with 0.2 pF. Flat timing of the grade has not run.
 17   open    The config case passes on the grade's sources at 7.692 ns. The
              cfg\_ paths have over 3.4 ns on the top's side and +1.5 ns in the
              lane at placement, so the snapshot is not yet copied per lane.

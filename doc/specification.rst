@@ -153,15 +153,19 @@ stage inside each lane (reset_retime), so that its release meets recovery and
 removal across the die. While test_mode is high both stages are bypassed and
 rst_n drives the resets directly.
 
-The three timing modes are listed below.
+The three timing modes are listed below. The controller's enable register
+toggles at every BIST_START and at the end of each test, so its transfer
+into the lanes' enable registers is timed in func and bist like any other
+path. The mode is set on the lanes' own enable registers, which select the
+macros' functional or BIST pins.
 
 ======  ========  ======================================  =======================
 Mode    Period    Case analysis                           Paths timed
 ======  ========  ======================================  =======================
-func    8.474 ns  scan_en 0, test_mode 0, BIST enable     pixel pipeline,
-                  register output 0                       configuration, status
-bist    8.474 ns  scan_en 0, test_mode 0, BIST enable     BIST controller, BIST
-                  register output 1                       ports, read data to
+func    8.474 ns  scan_en 0, test_mode 0, each lane's     pixel pipeline,
+                  BIST enable register output 0           configuration, status
+bist    8.474 ns  scan_en 0, test_mode 0, each lane's     BIST controller, BIST
+                  BIST enable register output 1           ports, read data to
                                                           the comparators
 shift   40 ns     scan_en 1, test_mode 1                  scan chains, memory
                                                           clock gates closed
@@ -498,7 +502,10 @@ by sg13g2_buf_8, and each output carries 10 fF.
 Each lane port is registered on both sides. The top gets 60% of the period
 (5.08 ns) for a path between a top register and a lane port, because those
 paths cross up to 2.5 mm of the strip. The lane gets 40% (3.39 ns) between its
-port and its register.
+port and its register. The lane's result outputs carry 0.3 pF, the largest
+load of the result nets that cross the strip to the realignment (0.27 to
+0.30 pF in Run 18), so that the lane's own repair sizes their drivers. Its
+other outputs carry 10 fF.
 
 The memory read is the binding path. A_DOUT arrives 6.42 to 6.56 ns after the
 memory clock at the slow corner, which leaves about 1 ns for the wire to the
@@ -549,7 +556,9 @@ under rtl/ have not changed since, and every layout from Run 10 on was built
 from them. The lane closure of Runs 10 to 12 needed no RTL change. From the
 freeze on, a change of the RTL needs a reason from a report, a review or a
 failing test, named in its commit and in the record of the run that follows
-it.
+it. The unit passes its KERNEL_WIDTH to the four lanes, which took the
+package's width before, because the bench case workload_k7 failed with the
+unit built at K = 7 (Run 20). At K = 3 the netlists do not change.
 
 12. ECO 1: Bin-Center Count
 ===========================
@@ -565,8 +574,11 @@ counted. The first five words are those of release 1.0. Ports, pins, lanes,
 latency, BIST and the other packets do not change.
 
 The RTL, model, testbench and case changes are one patch (eco/). make applies
-it to a copy of the sources under build/eco/src, so that the release 1.0
-sources, and the databases that make builds from them, stay as they are.
+it to a copy of the sources under build/eco/src (flow/sources.sh), so that the
+release 1.0 sources stay as they are. Release 1.1 made the change as the ECO
+below on the routed unit of release 1.0. From Run 20 on, both levels are laid
+out from the patched copy, and the ECO's scripts stay in the repository
+outside the build. They run at release 1.1's commit.
 frame_counters gains center_count (21 flops) and status_packer the held copy
 center_count_q (21 flops) and two more words of its word buffer. After
 synthesis 66 new flops remain, because the nine upper bits of word 6 are
@@ -686,7 +698,7 @@ pix\_, cfg\_        50% (3.846 ns)   50%             the top's registers had
                                                      column counter none
 bist\_              60% (4.615 ns)   40%             as at 118 MHz, 1.9 ns to
                                                      spare inside the lane
-res\_               70% (5.384 ns)   30%, 0.2 pF     the results cross the
+res\_               70% (5.384 ns)   30%, 0.3 pF     the results cross the
                                                      strip to the
                                                      realignment, which needs
                                                      the time

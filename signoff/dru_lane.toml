@@ -12,7 +12,8 @@ name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/dru_fault_pkg.sv", "tb/sram_macro_model.sv"]
 
 # Port budgets: 60% of the period outside the lane and 40% inside, in every
-# mode. The drivers and load stand for the top's buffers.
+# mode. The drivers and load stand for the top's buffers. The result outputs
+# carry the load of their nets across the top's strip.
 [[timing.port]]
 name   = "clk"
 driver = "sg13g2_buf_8"
@@ -24,6 +25,10 @@ output_pct = [0.0, 60.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 10
 against    = "mean"
+
+[[timing.port]]
+name    = "res_*"
+load_ff = 300
 
 # The lane holds over 10,000 cells, so its decks run the main rules alone, as
 # a release does. The extra rules ran flat for over 20 minutes without an end.

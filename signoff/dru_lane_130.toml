@@ -13,7 +13,7 @@ model = ["build/grade_130/src/tb/dru_fault_pkg.sv", "build/grade_130/src/tb/sram
 
 # Port budgets at 7.692 ns (DRU Specification, 130 MHz grade): pixel and
 # configuration inputs half outside and half inside the lane, the BIST
-# command 60% outside, results 70% outside with the lane driving 0.2 pF.
+# command 60% outside, results 70% outside with the lane driving 0.3 pF.
 # Scan shift keeps the 118 MHz grade's constraints.
 # The drivers and load stand for the top's buffers.
 [[timing.port]]
@@ -37,7 +37,7 @@ input_pct = [0.0, 60.0]
 name       = "res_*"
 modes      = ["func", "bist"]
 output_pct = [0.0, 70.0]
-load_ff    = 200
+load_ff    = 300
 
 # The lane holds over 10,000 cells, so its decks run the main rules alone, as
 # a release does. The extra rules ran flat for over 20 minutes without an end.

@@ -27,15 +27,10 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# The controller's enable register (bist_active_q in u_bist_controller) is
-# the one register behind the lanes' bist_enable pins. Synthesis names it
-# after that port, so it is found through its fan-out.
-set bist_registers [get_fanin -to [get_pins u_lane*/bist_enable] -flat -only_cells -startpoints_only]
-set bist_active    [get_pins -of_objects $bist_registers -filter "lib_pin_name == Q"]
-
-# BIST off: the lanes' macros run on their functional pins. Case analysis
-# on the controller's enable register stops at the next register.
-set_case_analysis 0 $bist_active
+# BIST off: each lane selects its macros' functional pins at its own enable
+# register, in the lane's constraints and in the flat timing check. The
+# controller's enable register and its transfer into the lanes are timed
+# like any other path.
 
 # ----------------------------------------------------------------------------
 # Port environment

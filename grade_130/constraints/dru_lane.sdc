@@ -50,10 +50,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
 # The result nets cross up to 2.5 mm of the top's strip to the realignment
-# and carried 0.27 to 0.30 pF at 118 MHz, behind an output buffer sized for
-# 10 fF. The lane sizes its result drivers for 0.2 pF, and the top buffers
-# the rest of the way.
-set_load 0.200 [get_ports res_*]
+# and carry 0.27 to 0.30 pF there, so the lane's repair sizes its result
+# drivers for the top's largest load.
+set_load 0.300 [get_ports res_*]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -29,10 +29,11 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# BIST on: the macros run on their BIST pins. The enables are set at the
-# port because case analysis does not pass the lane's port registers.
-set_case_analysis 1 [get_ports bist_enable]
-set_case_analysis 1 [get_ports bist_hold]
+# BIST on: the macros run on their BIST pins. The selection is set at the
+# lane's own enable register, so that the transfer from the port into it is
+# timed like any other input.
+set enable_register [get_fanout -from [get_ports bist_enable] -flat -only_cells -endpoints_only]
+set_case_analysis 1 [get_pins -of_objects $enable_register -filter "lib_pin_name == Q"]
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -43,10 +44,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
 # The result nets cross up to 2.5 mm of the top's strip to the realignment
-# and carried 0.27 to 0.30 pF at 118 MHz, behind an output buffer sized for
-# 10 fF. The lane sizes its result drivers for 0.2 pF, and the top buffers
-# the rest of the way.
-set_load 0.200 [get_ports res_*]
+# and carry 0.27 to 0.30 pF there, so the lane's repair sizes its result
+# drivers for the top's largest load.
+set_load 0.300 [get_ports res_*]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -146,7 +146,7 @@ lane once. What stands:
 |---|---|
 | Bench at 7.692 ns on the grade's sources, coverage, mutants | PASS at both levels: 251 Mpixel/s (limit 248.9), 14 cycles, 5,170 BIST cycles; lines 100%, branches 99.4% (lane) |
 | Placement at 7.692 ns, slow corner, ideal clocks | lane -0.017 ns (flow constraints), unit +0.104 ns; every path group of section 11 positive |
-| Timing changes | stripe admission and lane column counter from registers, lane budgets split again, result drivers for 0.2 pF, column enable in eight copies per slice |
+| Timing changes | stripe admission and lane column counter from registers, lane budgets split again, result drivers for the top's 0.3 pF, column enable in eight copies per slice |
 | First routed lane | -0.897 ns on the column enable's 15-buffer chain; with the enable copies the rerun's extraction before repair read -0.489 ns, on the hist2 and hist3 memory clock gates' enables (open) |
 | Unit past placement, flat timing, own checks, DRC, hand-off, release runs | not run |
 
