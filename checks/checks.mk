@@ -249,7 +249,7 @@ report-port-budgets:
 	        folder=$(SIGNOFF_LANE); groups="$(BUDGET_LANE_GROUPS)"; \
 	      else \
 	        liberty="$(BUDGET_STD)_$$name.lib $(LANE_RESULTS)/dru_lane_$$corner.lib"; netlist=$(TOP_RESULTS)/6_final.v; \
-	        folder=$(SIGNOFF_TOP); groups="$(BUDGET_TOP_GROUPS)"; \
+	        folder=$(SIGNOFF_SHIP); groups="$(BUDGET_TOP_GROUPS)"; \
 	      fi; \
 	      BUDGET_LIBERTY="$$liberty" BUDGET_NETLIST=$$netlist BUDGET_TOP=$$level \
 	      BUDGET_SDC=$(CURDIR)/constraints/$${level}_$$mode.sdc BUDGET_SPEF=$$folder/parasitics/$$name.spef \

@@ -101,6 +101,11 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/dru/clock.tcl
 export CONSTRAINTS_SDC        = $(PROJECT_ROOT)/constraints/dru.sdc
 export HOLD_SLACK_MARGIN      = 0.08
 
+# Hold repair after the tree keeps 0.2 ns of setup on the paths that it
+# delays. In Run 20 three delay cells on the FRAME packet's bin-center count
+# took it to -0.195 ns once routed.
+export SETUP_SLACK_MARGIN     = 0.2
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

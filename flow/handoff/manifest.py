@@ -72,9 +72,15 @@ def copy(folder, target, names):
     if bad:
         raise SystemExit(1)
 
-    # The target holds these views alone, so a view dropped from the list
-    # leaves no stale copy behind
-    shutil.rmtree(target, ignore_errors=True)
+    # Each folder and file that the views go to holds these views alone, so
+    # a view dropped from the list leaves no stale copy behind. The rest of
+    # the target (its README, older releases' views) stays.
+    for top in sorted({Path(name).parts[0] for name in names}):
+        path = target / top
+        if path.is_dir():
+            shutil.rmtree(path)
+        elif path.exists():
+            path.unlink()
     for name in names:
         (target / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(folder / name, target / name)

@@ -92,10 +92,13 @@ foreach net [::eco_signal_nets] {
 global_route -start_incremental
 
 # Limits with a small margin for the corners' spread, then setup at the slow
-# corner and hold at both
+# corner and hold at both. Hold repair keeps 0.3 ns of setup on the paths
+# that it delays, because their nets are routed again after this stage. In
+# Run 20 a 0.83 ns delay cell on the decode of pix_valid, placed for a scan
+# hold, took 12 configuration snapshot endpoints to -0.231 ns at sign-off.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -verbose
 
 # ----------------------------------------------------------------------------
 # Input hold against the fast corner's own reference
