@@ -166,44 +166,46 @@ joined file.
 --------------
 
 The unit's port budgets are counted from the mean clock arrival at its
-registers. The worst slack of each port group of release 1.1 (Run 18) is
-listed below, from ``make report-port-budgets`` on the ECO'd unit, which times
-each corner alone on sign-off's extraction. Setup is at the slow corner and
+registers. The worst slack of each port group of Run 20 is listed below,
+from ``make report-port-budgets``, which times each corner alone on
+sign-off's extraction. Setup is at the slow corner and
 hold at the fast one, and the bist mode gives the same figures as func.
 
 ==========  =============  ==============  ==============  ===============
 Ports       Budget, func   Budget, shift   Setup (ns)      Hold (ns)
             and bist
 ==========  =============  ==============  ==============  ===============
-in0 to in3  3.8 ns input   10 ns input     +0.687 (in1)    +0.109 (in0)
-out0 to     3.4 ns output  10 ns output    +3.137 (out1)   +0.121 (out3)
+in0 to in3  3.8 ns input   10 ns input     +0.905 (in2)    +0.091 (in1)
+out0 to     3.4 ns output  10 ns output    +2.443 (out1)   +0.162 (out3)
 out3
 ==========  =============  ==============  ==============  ===============
 
-Release 1.0 (Run 17) gave +0.205 ns (in0) and +3.440 ns (out1) of setup and
-+0.091 ns (in2) and +0.131 ns (out3) of hold. The ECO's repair sized cells
-of the configuration decoder's input paths, which the new logic loads, and
-buffered some nets of the start that it opened, among them the wire from
-the output register of out1_data[10] to its pin.
+Release 1.1 (Run 18, the ECO'd unit) gave +0.687 ns (in1) and +3.137 ns
+(out1) of setup and +0.109 ns (in0) and +0.121 ns (out3) of hold.
 
 8.2 Lane ports
 --------------
 
 Each lane port is registered on both sides. The top has 60% of the period
 for a path between its register and a lane port, and the lane has 40% between
-the port and its own register. The budgets and the lane's worst slack in Runs 17
-and 18 are listed below, counted like the unit's from the lane's mean clock arrival.
+the port and its own register. The result outputs are loaded with 0.3 pF in
+every mode, the largest load of the result nets across the strip (0.27 to
+0.30 pF in Run 18), so the lane's own repair sizes their drivers (buf_4 and
+buf_8). The budgets and the lane's worst slack in Run 20 are listed below,
+counted like the unit's from the lane's mean clock arrival. In the assembled
+unit the nets across the lane pins keep at least 0.120 pF of capacitance
+margin at the slow corner (flat timing, Run 20).
 
 =================  ==================  ==================  ===========  ==========
 Ports              Outside the lane    Inside the lane     Setup (ns)   Hold (ns)
 =================  ==================  ==================  ===========  ==========
-pix\_              5.08 ns (func,      3.39 ns (func,      +0.152       +0.091
+pix\_              5.08 ns (func,      3.39 ns (func,      +0.265       +0.100
                    bist), 24 ns        bist), 16 ns
                    (shift)             (shift)
-cfg\_              as pix\_             as pix\_             +0.359       +0.117
-bist\_ inputs      as pix\_             as pix\_             +1.241       +0.153
-bist_fail          as pix\_             as pix\_             +2.670       +0.094
-res\_              as pix\_             as pix\_             +2.159       +0.146
+cfg\_              as pix\_             as pix\_             +0.228       +0.120
+bist\_ inputs      as pix\_             as pix\_             +1.237       +0.107
+bist_fail          as pix\_             as pix\_             +2.621       +0.088
+res\_              as pix\_, 0.3 pF     as pix\_             +2.124       +0.195
 =================  ==================  ==================  ===========  ==========
 
 8.3 Lane clock insertion
@@ -229,9 +231,9 @@ The Liberty carries this insertion. Its clk pin has a min_clock_tree_path of
 every arc from clk (res_valid, 2.31 ns at the smallest load) and every setup
 and hold check includes the arrival at its register. The unit's tree builder
 balances its registers against the clock tree path, and the flow reports
-the offset. In the assembled netlist of release 1.1 (Run 18) at the slow
-corner the unit's registers arrive at a mean of 3.673 ns, the lanes' input
-registers at 3.705 ns and their output registers at 3.415 ns (flat timing).
+the offset. In the assembled netlist of Run 20 at the slow corner the unit's
+registers arrive at a mean of 3.339 ns, the lanes' input registers at
+3.670 ns and their output registers at 3.414 ns (flat timing).
 
 8.4 Static IR drop
 ------------------
@@ -247,6 +249,11 @@ lane     73.8 mW   TopMetal1 pins   0.074% (0.88 mV)    0.063% (0.75 mV)
 unit     308.0 mW  TopMetal2 strap  0.616% (7.39 mV)    0.579% (6.94 mV)
                    ends
 =======  ========  ===============  ==================  ==================
+
+Run 20's lane dropped 0.081% (VDD) and 0.077% (VSS) at 74.2 mW. That run was
+made on a copy of the sources without the bench's and the unit's
+KERNEL_WIDTH overrides, because sign-off cannot build the bench on a netlist
+with them. The unit's drop was not measured in Run 20.
 
 9. The 130 MHz Grade
 ====================

@@ -96,6 +96,21 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 19     lane   clock tree          -0.074    -5.16     --        --        --     --          Run 19
 19     lane   global route        +0.005    0.00      --        --        --     --          Run 19
 19     lane   GDS, extracted      -0.897    -73.80    +0.058    0         0      1,188,358   Run 19
+20     lane   placed              -0.095    -1.29     --        --        --     --          Run 20
+20     lane   clock tree          -0.033    -0.75     -0.120    --        --     --          Run 20
+20     lane   global route        +0.004    0.00      -0.021    0         --     --          Run 20
+20a    lane   GDS, extracted      -0.175    -0.89     +0.038    0         0      --          Run 20
+20a    lane   sign-off            -0.231    -1.54     --        --        0      --          Run 20
+20     lane   GDS, extracted      -0.116    -0.13     +0.045    0         0      1,189,007   Run 20
+20     lane   sign-off            -0.116    -0.13     +0.057    --        0      --          Run 20
+20a    top    GDS, extracted      +0.223    0.00      +0.039    0         0      --          Run 20
+20b    top    GDS, extracted      -0.195    -0.73     +0.105    0         0      --          Run 20
+20     top    placed              +0.212    0.00      --        --        --     --          Run 20
+20     top    clock tree          -0.597    -22.89    -0.342    --        --     --          Run 20
+20     top    global route        -0.233    -0.28     +0.080    0         --     --          Run 20
+20     top    GDS, extracted      +0.061    0.00      +0.104    0         0      9,285,792   Run 20
+20     top    sign-off, no DRC    +0.061    0.00      +0.050    --        --     --          Run 20
+20     unit   flat timing         -0.101    -0.42     +0.057    --        --     --          Run 20
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -111,7 +126,11 @@ one command from a clean clone: its lane and top repeat Run 17 and its ECO
 repeats Run E2. Run 19 is the 130 MHz grade's trial at 7.692 ns
 (make GRADE=130), first with release 1.1's sources unchanged and then with
 the changes of its record. Its lane flow figures are the flow's own
-constraints, which leave scan_en free. The lane's placed utilization was
+constraints, which leave scan_en free. Run 20 lays out both levels again
+from the sources with ECO 1's patch and three corrections: 20a is its first
+lane, whose repair stage's hold repair cost the configuration snapshot paths
+their setup, and the unit on that lane, and 20b the unit on the second lane
+before the unit's hold repair kept setup margin. The lane's placed utilization was
 52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

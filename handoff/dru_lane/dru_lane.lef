@@ -468,7 +468,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  667.1 0 667.3 0.8 ;
@@ -478,7 +478,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  671.9 0 672.1 0.8 ;
@@ -538,7 +538,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  647.9 0 648.1 0.8 ;
@@ -548,7 +548,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  652.7 0 652.9 0.8 ;
@@ -568,7 +568,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1092 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT  662.3 0 662.5 0.8 ;
@@ -697,7 +697,6 @@ MACRO dru_lane
   PIN cfg_min_weight[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 2.0154 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1092 ;
     PORT
@@ -1049,7 +1048,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.1807 ;
+      ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal2 ;
         RECT  19.1 0 19.3 0.8 ;
@@ -1058,7 +1057,7 @@ MACRO dru_lane
   PIN res_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1137.5 0 1137.7 0.8 ;
@@ -1067,7 +1066,7 @@ MACRO dru_lane
   PIN res_data[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1185.5 0 1185.7 0.8 ;
@@ -1076,7 +1075,7 @@ MACRO dru_lane
   PIN res_data[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 2.8272 ;
     PORT
       LAYER Metal2 ;
         RECT  1190.3 0 1190.5 0.8 ;
@@ -1085,7 +1084,7 @@ MACRO dru_lane
   PIN res_data[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1195.1 0 1195.3 0.8 ;
@@ -1094,7 +1093,7 @@ MACRO dru_lane
   PIN res_data[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1199.9 0 1200.1 0.8 ;
@@ -1103,7 +1102,7 @@ MACRO dru_lane
   PIN res_data[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1204.7 0 1204.9 0.8 ;
@@ -1112,7 +1111,7 @@ MACRO dru_lane
   PIN res_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1142.3 0 1142.5 0.8 ;
@@ -1121,7 +1120,7 @@ MACRO dru_lane
   PIN res_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1147.1 0 1147.3 0.8 ;
@@ -1130,7 +1129,7 @@ MACRO dru_lane
   PIN res_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7068 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1151.9 0 1152.1 0.8 ;
@@ -1139,7 +1138,7 @@ MACRO dru_lane
   PIN res_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1156.7 0 1156.9 0.8 ;
@@ -1148,7 +1147,7 @@ MACRO dru_lane
   PIN res_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1161.5 0 1161.7 0.8 ;
@@ -1157,7 +1156,7 @@ MACRO dru_lane
   PIN res_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1166.3 0 1166.5 0.8 ;
@@ -1166,7 +1165,7 @@ MACRO dru_lane
   PIN res_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1171.1 0 1171.3 0.8 ;
@@ -1175,7 +1174,7 @@ MACRO dru_lane
   PIN res_data[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1175.9 0 1176.1 0.8 ;
@@ -1184,7 +1183,7 @@ MACRO dru_lane
   PIN res_data[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1180.7 0 1180.9 0.8 ;
@@ -1193,7 +1192,7 @@ MACRO dru_lane
   PIN res_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT  1132.7 0 1132.9 0.8 ;
@@ -1213,7 +1212,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 1.4508 ;
+      ANTENNAGATEAREA 0.7254 ;
     PORT
       LAYER Metal2 ;
         RECT  815.9 0 816.1 0.8 ;
@@ -1253,7 +1252,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.3146 ;
+      ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal2 ;
         RECT  791.9 0 792.1 0.8 ;

@@ -14,117 +14,118 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status: Release 1.1
+## Status: corrections to release 1.1, not signed off
 
-This is release 1.1 of the DRU, which is release 1.0 with ECO 1 applied on
-its routed unit. ECO 1 adds the bin-center count to the FRAME packet (DRU
-Interface Specification, section 6.3) as a scripted ECO on the routed unit
-of release 1.0 (specification, section 12). The change is one patch in eco/,
-which make applies to a copy of the sources, so release 1.0's sources and
-flow are unchanged. Releases are named by their commits in the table below.
+Release 1.1 is the last release. The main branch holds release 1.1 with
+three corrections, and both levels were laid out again for them in Run 20
+(runs/20_corrections.rst). Its unit is not signed off, and no release has
+been made from it.
+
+* The unit passes its KERNEL_WIDTH to the four lanes. Before, every lane
+  summed a 3-column kernel whatever width the unit was built with. The
+  bench case workload_k7 runs the unit at K = 7 (DRU Specification,
+  section 11). At K = 3, the built width, the netlists do not change.
+* The transfer from the BIST controller's enable register into each lane's
+  enable register is timed in func and bist. The mode is set on the lanes'
+  own enable registers (specification, section 3), and the flat timing
+  check names the transfer as its BIST group.
+* The lane's result outputs are budgeted with the 0.3 pF that the strip gives
+  them, so the lane's repair sizes their drivers (specification, section 9).
+  The flat timing check fails on any slew, capacitance or fanout violator and
+  reports the margins of the nets across the lane pins.
+
+ECO 1 (the FRAME packet's bin-center count, specification, section 12) is
+no longer made on the routed unit of release 1.0. make applies its patch to a
+copy of the sources (build/eco/src), and the unit is laid out from that copy.
+The ECO's scripts, make targets (eco/eco.mk) and sign-off configuration
+(signoff/dru_eco.toml) stay in the repository outside the build and CI. They
+run at release 1.1's commit, ec0f1fa.
 
 | Release | Design commit | Figures commit | Run | Change |
 |---|---|---|---|---|
 | 1.0 | 2a6ec58 | 75a2b67 | 17 | first release |
 | 1.1 | ec0f1fa | 6bca66a | 18 | ECO 1: the FRAME packet's bin-center count |
 
-Release 1.1's figures come from Run 18 (runs/18_release_1_1.rst). A clean
-clone at commit ec0f1fa, with an empty build folder and an empty HOME, ran
-`make signoff` as one command on 8 threads, and it passed (exit 0) in 5 h 54 min.
-It rebuilt the lane and release 1.0's unit, whose netlists have the
-checksums of release 1.0's hand-off manifest, made ECO 1 on that unit and
-signed off the lane and the ECO'd unit. Both gave SIGNOFF PASS, the unit's
-run with the kit's main and extra DRC rules over the lanes in place, and
-the own checks and the hand-off checks passed on the ECO'd unit.
-`signoff run --release` on the lane and on the ECO'd unit, each in its own
-output folder on the same build, gave SIGNOFF PASS too (31 and 34 passed). signoff/pending
-is empty.
-
-On the ECO'd unit, equivalence with the patched synthesis and the frozen
-check pass (no cell of release 1.0 moved, 672 cells added against a bound of
-700, 37 dead cells removed), and the 8 planted faults are caught. The
-ECO'd unit of Run 18 repeats Run E2 (runs/e2_eco_signoff.rst), in which the
-ECO was made and first signed off, figure for figure.
-
-The unit that ships from release 1.1 on is the ECO'd unit: `make signoff`
-rebuilds the lane, release 1.0's unit as the ECO's start and the ECO, signs
-off the lane and the ECO'd unit, and runs the own checks and the hand-off on
-it. Release 1.0's unit sign-off is `make signoff-unit-1.0`, which Run 18 did
-not run; release 1.0's unit stands on Run 17.
-
-The RTL of both levels is complete at full size and was frozen at commit
-408387c (specification, section 11). One change was made since, for a
-failing test: the lane's stripe width and first own column registers load
-their ports in reset too, because the lane-alone bench found a frame start
-in the first cycle after the lane's retimed reset refined one column off
-(commit a68f44d). The unit's clock tree step gives a register more than
-800 um from its leaf buffer a buffer of its own, because the first unit of
-Run 17 missed the 150 ps clock slew limit at one register (commit 2a6ec58).
-Both levels stand at the outline at RTL freeze (specification, section
-7.3): the lane at 1228.32 x 1867.32 um, where its routed cells and macros
-fill 52.3% of the core, and the unit at 5093.28 x 2037.32 um.
+Each release rebuilds with `make signoff` from a clean clone at its design
+commit. Release 1.1's figures are in runs/18_release_1_1.rst.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and the measured results of release 1.1 are listed below.
-Sign-off figures are from the `signoff run --release` runs of Run 18, flow
-figures from the flow's own reports. The lane's figures equal Run 17's.
+The targets and what Run 20 measured are listed below. Sign-off figures are
+from `signoff run` on each level, the unit's without its DRC, and flow
+figures from the flow's own reports.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | at least 207.4 Mpixel/s | 227.8 Mpixel/s | bench, workload |
-| Latency | at most 16 cycles | 14 cycles | bench, every run |
-| BIST length | at most 6,000 cycles | exactly 5,170 cycles | bench, bist |
-| BIST result per macro | 20 results | 20, single fault and all-macro fault found | bench, bist_fault and bist_all |
-| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,316 at K = 3 (21,331 before the reset fix) | runs 01 and 18 |
-| Top cells, own logic | about 3,100 (first planned 12,000, corrected in the specification, section 1) | 3,086 in release 1.0, 3,440 synthesized from ECO 1's patched RTL | runs 03, 17 and 18 |
-| Unit cells as placed, lanes and top | about 80,000 | 85,047 logic cells (sign-off count), 109,789 placed standard cells with clock tree, repair and antenna cells, without fill | run 18 |
-| SRAMs as placed | 20 | 20 | run 18 |
-| Lane setup slack, sign-off, slow corner | at least 0 | +0.149 ns | run 18 |
-| Lane hold slack, sign-off | at least 0 | +0.115 ns (slow), +0.069 ns (typical), +0.054 ns (fast) | run 18 |
-| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 47.1 ps | run 18 |
-| Lane DRC (main rules) and LVS | clean | clean | run 18 |
-| Lane static IR drop | 1.5% | 0.074% (VDD), 0.063% (VSS), fed at its TopMetal1 pins | run 18 |
-| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.199 ns (slow), hold +0.250 ns (slow), +0.144 ns (typical), +0.061 ns (fast) | run 18 |
-| Unit clock slew | 150 ps | 118.5 ps | run 18 |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.616% (VDD), 0.579% (VSS) at 308.0 mW | run 18 |
-| Unit DRC (main and extra rules) and LVS | clean | clean, main and extra rules with the lanes in place; LVS clean | run 18 |
-| Flat timing, both levels, every mode | slack at least 0 | setup +0.078 ns (slow), hold +0.113 ns (slow) and +0.053 ns (fast); into the lanes +0.467 / +0.235 ns, out of the lanes +0.078 / +0.080 ns (setup at slow, hold at fast) | run 18 |
-| Lane utilization | 52% | 52.3% routed | run 18 |
-| Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 | run 18 |
-| Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 | run 18 |
-| Channels between lanes | at most 40 um | 40 um | run 18 |
-| Scan chains | 4 per level within 10% | lane 4 x 779, top 197/197/196/194; all 20 shifted on the final netlists | run 18 |
-| Mutants caught, top | 85% and 70% | 100% and 100% | signoff mutants, run 18 |
-| Mutants caught, lane | 85% and 70% | 100% and 85% at the release (95% with the lane-alone bench) | signoff mutants, run 18 |
-| Coverage, lane | 90% lines and branches | 100% and 99.4% | signoff coverage, run 18 |
-| Coverage, top | 90% lines and branches | 99.2% and 97.4% | signoff coverage, run 18 |
+| Target | Limit | Measured, Run 20 |
+|---|---|---|
+| Throughput | at least 207.4 Mpixel/s | 227.8 Mpixel/s (bench, workload) |
+| Latency | at most 16 cycles | 14 cycles (bench, every run); 16 cycles at K = 7 (workload_k7) |
+| BIST length | at most 6,000 cycles | exactly 5,170 cycles |
+| BIST result per macro | 20 results | 20, single fault and all-macro fault found |
+| Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,316 at K = 3 |
+| Top cells, own logic | about 3,100 (corrected in the specification, section 1) | 3,440 synthesized, 3,199 logic cells (sign-off count) |
+| Unit cells as placed, lanes and top | about 80,000 | 85,047 logic cells (sign-off count) |
+| SRAMs as placed | 20 | 20 |
+| Lane setup slack, sign-off, slow corner | at least 0 | **-0.116 ns**, 2 endpoints (open, see below) |
+| Lane hold slack, sign-off | at least 0 | +0.145 ns (slow), +0.096 ns (typical), +0.057 ns (fast) |
+| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.7 ps, result outputs at 0.3 pF |
+| Lane DRC (main rules) and LVS | clean | clean |
+| Lane static IR drop | 1.5% | 0.081% (VDD), 0.077% (VSS) at 74.19 mW, measured only on a copy without the two parameter overrides (below) |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.061 ns (slow), hold +0.130 ns (slow), +0.050 ns (typical), +0.091 ns (fast) |
+| Unit clock slew | 150 ps | 134.4 ps |
+| Unit static IR drop, fed at the strap ends | 1.5% | not measured: its power is that of the bench on the final netlist, which does not build (below) |
+| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not finished in Run 20 |
+| Flat timing, both levels, every mode | slack at least 0 | **setup -0.101 ns** (slow), on the lane's own miss; hold +0.145 ns (slow), +0.057 ns (fast); BIST enable transfer +4.311 ns setup, +1.299 / +0.262 ns hold; into the lanes +0.349 / +0.137 ns, out of the lanes +0.265 / +0.298 ns (setup at slow, hold at fast) |
+| Lane utilization | 52% | 52.3% routed |
+| Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 |
+| Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 |
+| Channels between lanes | at most 40 um | 40 um |
+| Scan chains | 4 per level within 10% | lane 4 x 779, top 4 x 196; all 20 shifted on the final netlists |
+| Mutants caught, top | 85% and 70% | 100% and 100%, measured only on a copy without the two parameter overrides |
+| Mutants caught, lane | 85% and 70% | 100% and 95% (85% by the unit's bench alone), on the same copy |
+| Coverage, lane | 90% lines and branches | 100% and 99.4% |
+| Coverage, top | 90% lines and branches | 99.2% and 97.4% |
 
 The exit criteria of the requirements are listed below with the check that
-shows each, on the ECO'd unit of Run 18, run by `make signoff`.
+shows each, on the databases of Run 20.
 
-| Exit criterion | Shown by | Result, run 18 |
+| Exit criterion | Shown by | Result, Run 20 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.078 ns, hold +0.053 ns |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | FAIL, setup -0.101 ns on the lane's kernel-sum path; every other group and mode passes, and no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.120 pF) |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
-| Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 197/197/196/194 |
+| Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 4 x 196 |
 | Hand-off views built and checked | `make handoff`, `make handoff-check` | PASS: pin order of both levels, the lane LEF against the unit flow's abstract, LEF against netlist and GDS labels, Liberty per corner, each SDC read back |
 
-The project's own checks are in checks/. On the final databases of Run 18 the
-BIST isolation, reset, netlist BIST (5,170 cycles, a result per macro), scan
-shift (all 20 chains), floorplan, IR feed point and flat timing checks pass,
-and so do the hand-off checks. Flat timing reads one SPEF of both levels, in
-which every net across a lane pin is joined from its two extractions.
+What stands open:
+
+* The lane's setup slack at sign-off is -0.116 ns on two kernel-sum
+  endpoints, behind a fan-out buf_1 of window_mask that drives 0.21 pF at
+  1.36 ns of slew once the routed lane's repair stage has routed every net
+  again. The repair stage's hold repair now keeps 0.3 ns of setup on the
+  paths that it delays, which cleared the first run's -0.231 ns on the
+  configuration snapshot registers. The lane fails its sign-off on this.
+* The locked testbench passes KERNEL_WIDTH to dru, and dru passes it to each
+  lane. A netlist and the mutated design keep no parameter, so sign-off cannot
+  build the bench for gatesim, mutants, power and IR drop at either level,
+  and its design check rejects both overrides. These stand in
+  signoff/pending. The same checks were run on a copy of the sources without
+  the two overrides, which at K = 3 elaborate the same design, on the same
+  netlists and databases, and passed (Run 20). The netlist BIST check
+  declares the built width on its copy of the top netlist.
+* The unit's DRC with the main and extra rules takes about 5 hours and had
+  not finished when Run 20 was recorded. `make signoff` from a clean clone
+  has not been run on these commits.
 
 Known weaknesses, none of which a check fails: synthesis merges the BIST
 collars' pin registers into one set per lane, which the specification's text
-on the collars does not describe; the lane's flow reports -0.127 ns of setup
-at the end, on the scan enable at the functional period, which no sign-off
-mode times; one mutant of the lane (lane_input.sv:437) survives every
-bench, traced in the test plan, section 4; and the GDS files differ from
-build to build in their time stamps, so a rebuilt GDS is compared with a
-released one by strmcmp, not by its checksum.
+on the collars does not describe; one mutant of the lane (lane_input.sv:437)
+survives the unit's bench, traced in the test plan, section 4; the paths out
+of each lane's BIST enable register (A_BIST_EN and the memory clock gates'
+enables) are timed in shift alone, since func and bist hold that register
+constant, and the guard cycles around A_BIST_EN edges (DRU BIST and Scan
+Note) cover them; and the GDS files differ from build to build in their time
+stamps, so a rebuilt GDS is compared with a released one by strmcmp, not by
+its checksum.
 
 ## The 130 MHz grade (release 2.0, in progress)
 
@@ -136,7 +137,9 @@ with the files under grade_130/ in place of their originals, by
 signoff/dru_lane_130.toml and signoff/dru_130.toml with the specification's
 limits at 7.692 ns, and its bench is release 1.1's, every run with
 +period_ns=7.692. `make signoff-130` builds and signs off the grade as
-`make signoff` does release 1.1.
+`make signoff` does the 118 MHz unit. Work on the grade waits until the
+corrections above are signed off. Its copies of the constraints carry the
+same BIST enable and result load changes.
 
 The grade is not signed off, and release 2.0 has not been made. Run 19
 (runs/19_grade_130_trial.rst) placed both levels at 7.692 ns and routed the
@@ -166,10 +169,11 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the model tests, checks that the committed test cases are what the
-generator writes, runs `signoff run --only lock,design,bench,coverage,mutants`
-at both levels and on ECO 1's patched copy of the sources (after its model
-tests), takes the lane through global placement with its placement,
+It runs the model tests on the sources and on ECO 1's patched copy, checks
+that the committed test cases are what the generator writes, runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels (the
+unit's on the patched copy, with the workload_k7 case as an extra bench),
+takes the lane through global placement with its placement,
 floorplan and supply checks, places the top with the lane's early views, and
 runs `signoff run --early` on both placed databases, and the BIST isolation
 and reset checks with their selftests. For the 130 MHz grade it runs the
@@ -182,21 +186,17 @@ Other targets: `make cases` regenerates tests/cases. `make place-lane`, then
 with `-top` take the unit. `make checks` runs the own netlist checks,
 `make check-flat-timing` the flat timing, and `make pictures` and
 `make pictures-final` draw the layout pictures. `make handoff` writes the
-hand-off views of the ECO'd unit and the lane into build/handoff and
+hand-off views of the unit and the lane into build/handoff and
 `make handoff-check` checks them.
 `make report-port-budgets` gives the worst slack of each port group.
 `make signoff` rebuilds both levels from a clean checkout to GDS and their
-views, and then ECO 1: the lane first, whose sign-off then runs beside the
-release 1.0 unit's stages and the ECO (`make eco-top`), then the ECO'd
-unit's sign-off (signoff/dru_eco.toml) and `make unit-checks`, which runs the
-floorplan, IR feed point, netlist, hand-off and flat timing checks on the
-ECO'd unit. `make signoff-unit-1.0` signs off release 1.0's unit and writes
-its package into build/handoff_1.0. `make eco-picture` draws the part of
-the strip that the ECO changed. In Run 18, on 8 threads, the lane took 28
-minutes to GDS and its views, its sign-off 11 minutes beside the release 1.0
-unit, the ECO and the unit's views (25 minutes), and the ECO'd unit's
-sign-off 4 h 54 min. The unit's DRC is most of the run, nearly all of it in the
-extra rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
+views: the lane first, whose sign-off then runs beside the unit's stages,
+then the unit's sign-off (signoff/dru.toml) and `make unit-checks`, which runs
+the floorplan, IR feed point, netlist, hand-off and flat timing checks. In
+Run 20, on 8 threads, the lane took about 30 minutes to GDS and its views,
+its sign-off 9 minutes, the unit about 15 minutes to GDS, and the unit's
+sign-off without DRC 7 minutes. In Run 18 the unit's DRC took 4 h 53 min,
+nearly all of it in the extra rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
 
 ## Layout of the repository
 
@@ -210,7 +210,7 @@ extra rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
 | flow/ | Tcl flow library, per-level setup, floorplan and power grid, checks |
 | signoff/ | sign-off configurations, the specification's limits, open items |
 | handoff/ | the text views of the hand-off, generated, which sign-off compares with each rebuild; release 1.0's unit views in handoff/release_1.0 |
-| eco/ | ECO 1: the patch of the RTL, model, testbench and cases, its faults, and its make targets |
-| grade_130/ | the 130 MHz grade: its RTL, constraints and flow settings in place of release 1.1's, and the script that assembles its sources |
+| eco/ | ECO 1's patch of the RTL, model, testbench and cases, which make applies to a copy of the sources; the ECO's faults and make targets, which run at release 1.1's commit |
+| grade_130/ | the 130 MHz grade: its RTL, constraints and flow settings, which flow/sources.sh puts in place of their originals |
 | runs/ | run table, run records and layout pictures |
 | doc/ | specification, interface, review record, integration notes, test plan |
