@@ -534,9 +534,13 @@ own scripts cover what the sign-off command does not, as listed below.
 Key             Check
 ==============  ==============================================================
 flat_timing     both levels' netlists and parasitics in one STA session, every
-                mode at the slow and fast corners
+                mode at the slow and fast corners, with the BIST enable
+                transfer into the lanes as a group of its own; fails on a
+                negative slack and on any slew, capacitance or fanout
+                violator, the nets across the lane pins included
 bist_netlist    the BIST run on the assembled final netlists, within 6,000
-                cycles, one result per macro
+                cycles, one result per macro; the copy of the top netlist
+                declares the built KERNEL_WIDTH, which the testbench passes
 bist_isolation  no BIST cell on any functional memory pin's path
 scan_shift      a shift simulation through all 20 chains
 reset_x         a four-state Icarus run in which no control output is unknown
@@ -551,14 +555,16 @@ prints FIGURE mpixels_per_s, FIGURE latency_cycles and FIGURE bist_cycles.
 11. RTL Freeze
 ==============
 
-The RTL is frozen at commit 408387c, which set KERNEL_WIDTH to 3. The files
-under rtl/ have not changed since, and every layout from Run 10 on was built
-from them. The lane closure of Runs 10 to 12 needed no RTL change. From the
-freeze on, a change of the RTL needs a reason from a report, a review or a
-failing test, named in its commit and in the record of the run that follows
-it. The unit passes its KERNEL_WIDTH to the four lanes, which took the
-package's width before, because the bench case workload_k7 failed with the
-unit built at K = 7 (Run 20). At K = 3 the netlists do not change.
+The RTL is frozen at commit 408387c, which set KERNEL_WIDTH to 3. The lane
+closure of Runs 10 to 12 needed no RTL change. From the freeze on, a change
+of the RTL needs a reason from a report, a review or a failing test, named in
+its commit and in the record of the run that follows it. Two changes were
+made. The lane's stripe width and first own column registers load their
+ports in reset too, because the lane-alone bench found a frame start in the
+first cycle after the lane's retimed reset (commit a68f44d, from Run 17 on).
+The unit passes its KERNEL_WIDTH to the four lanes, which took the package's
+width before, because the bench case workload_k7 failed with the unit built
+at K = 7 (Run 20). At K = 3 the netlists do not change.
 
 12. ECO 1: Bin-Center Count
 ===========================
