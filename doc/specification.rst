@@ -593,8 +593,8 @@ always zero.
 12.2 ECO on the routed unit
 ---------------------------
 
-The ECO is a scripted stage (make eco-top) on the routed unit of release 1.0,
-6_final.odb. It runs in these steps:
+The ECO was a scripted stage (make eco-top, at release 1.1's commit) on the
+routed unit of release 1.0, 6_final.odb. It runs in these steps:
 
 1. The patched top is synthesized as the unit flow synthesizes it, with the
    lanes as black boxes.
@@ -655,7 +655,7 @@ areas of the lane's hand-off LEF, which the release 1.0 database lacks.
 12.4 Hand-off of release 1.1
 ----------------------------
 
-The unit that ships is the ECO'd unit. make handoff takes its GDS, netlist
+The unit of release 1.1 is the ECO'd unit. make handoff takes its GDS, netlist
 and constraints per mode from the ECO's database, and its SPEF per corner
 from the ECO's sign-off run. The lane's views are those of release 1.0,
 except that the LEF carries the antenna areas of the lane's pins, and
@@ -664,7 +664,10 @@ unit flow reads in those lines alone. The unit's written constraints differ
 from release 1.0's only in the register named as reference pin of the port
 delays, the one whose clock arrival is nearest the mean, which the new
 registers moved. Release 1.0's constraint views and pin order are kept
-under handoff/release_1.0 for its own sign-off (make signoff-unit-1.0).
+under handoff/release_1.0 for its own sign-off (make signoff-unit-1.0, at
+release 1.1's commit). From Run 20 on, the unit is laid out from the
+patched sources, and its hand-off is taken from that unit as it was for
+release 1.0.
 
 13. Speed Grade 130 MHz
 =======================

@@ -149,21 +149,22 @@ The unit's power on the copy counted the top's own 12.72 mW alone, because
 the lane's run on the copy was a partial one, so neither its power nor its
 drop stands for the unit.
 
-=======================================  ==============  ==============
-Figure                                   Run 18          Run 20
-=======================================  ==============  ==============
-lane setup, slow corner                  +0.149 ns       -0.116 ns
-lane hold, slow, typical, fast           +0.115, +0.069, +0.145, +0.096,
-                                         +0.054 ns       +0.057 ns
-lane clock slew                          47.1 ps         42.7 ps
-lane result drivers                      buf_1           15 buf_4, buf_8
-unit setup, slow corner                  +0.199 ns       +0.061 ns
-unit hold, slow, typical, fast           +0.250, +0.144, +0.130, +0.050,
-                                         +0.061 ns       +0.091 ns
-unit clock slew                          118.5 ps        134.4 ps
-unit cell area (sign-off)                --              111,125 um2
-logic cells of the top (sign-off count)  3,199           3,199
-=======================================  ==============  ==============
+The main figures of both levels are compared with release 1.1's below.
+
+=======================================  ======================  ======================
+Figure                                   Run 18                  Run 20
+=======================================  ======================  ======================
+lane setup, slow corner                  +0.149 ns               -0.116 ns
+lane hold, slow, typical, fast           +0.115, +0.069,         +0.145, +0.096,
+                                         +0.054 ns               +0.057 ns
+lane clock slew                          47.1 ps                 42.7 ps
+lane result drivers                      buf_1                   15 buf_4, 1 buf_8
+unit setup, slow corner                  +0.199 ns               +0.061 ns
+unit hold, slow, typical, fast           +0.250, +0.144,         +0.130, +0.050,
+                                         +0.061 ns               +0.091 ns
+unit clock slew                          118.5 ps                134.4 ps
+logic cells of the top (sign-off count)  3,199                   3,199
+=======================================  ======================  ======================
 
 5. Own Checks
 =============
