@@ -210,6 +210,37 @@ foreach pin $sram_pins {
 }
 puts "SRAM input slew: $sized drivers sized up"
 
+# ----------------------------------------------------------------------------
+# Signal drivers with little slew margin
+# ----------------------------------------------------------------------------
+
+# This stage routes every net again, and the antenna repair that follows can
+# lengthen a long net by half, which its driver's estimate here does not see.
+# Each signal driver over 0.6 ns of slew on this extraction, against the
+# flow's 1.0 ns limit, is sized up a step, at most twice (Run 20: a fan-out
+# buf_1 of window_mask drove 0.21 pF at 1.36 ns after routing and left two
+# kernel-sum endpoints at -0.116 ns).
+set driver_limit 0.6
+set sized        0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} continue
+  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+  for {set step 0} {$step < 2} {incr step} {
+    if {[get_property $pin slew_max] < $driver_limit} break
+    set inst   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} break
+    set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $drive}]]
+    if {$stronger eq "NULL"} break
+    $inst swapMaster $stronger
+    incr sized
+    puts "Driver [get_full_name $pin]: $master sized to [$stronger getName]"
+  }
+}
+puts "Signal drivers over the slew margin: $sized sized up"
+
 detailed_placement
 check_placement
 global_connect
