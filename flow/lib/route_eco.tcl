@@ -225,11 +225,12 @@ set sized        0
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} continue
-  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
-  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || $db_net eq "" || [$db_net getSigType] ne "SIGNAL"} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
   for {set step 0} {$step < 2} {incr step} {
     if {[get_property $pin slew_max] < $driver_limit} break
-    set inst   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     set master [[$inst getMaster] getName]
     if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} break
     set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $drive}]]
