@@ -82,7 +82,7 @@ decode of pix_valid, which the routed lane's repair stage (flow/lib/
 route_eco.tcl) had placed for a hold on a scan data pin. That stage repairs
 on its own extraction and then routes every net again, so its hold repair
 now keeps 0.3 ns of setup on the paths that it delays. The lane was routed
-again from its global route. The snapshot paths then met, and two
+again from its global route (20b). The snapshot paths then met, and two
 kernel-sum endpoints remained:
 
 .. code-block:: text
@@ -93,39 +93,49 @@ kernel-sum endpoints remained:
    Fanout  Cap     Slew    Delay   Time
         9  0.214   1.355   1.134   4.019 ^ fanout8419/X (sg13g2_buf_1)
 
-fanout8419 drives 0.21 pF at 1.36 ns of slew, over the flow's 1.0 ns limit,
-once the stage has routed every net again. Before that routing its slew was
-under 0.9 ns, so neither the stage's repair_design nor a rule that sizes up
-every driver over 0.9 ns on the stage's extraction touched it (tried, no
-driver sized, and left out of the flow). repair_design on the final
-database sizes it to buf_2 and clears the slew. A repair of the routed
-lane's last violations, as a scripted stage after routing, is the next step.
-The lane stands at -0.116 ns, and its sign-off fails on it.
+fanout8419 drove 0.21 pF at 1.36 ns of slew, over the flow's 1.0 ns limit,
+once the stage had routed every net again and repaired its antennas. On
+the stage's own extraction before that routing its slew was under 0.6 ns,
+so the stage's repair_design did not touch it, and neither did a rule that
+sizes up every driver over 0.9 ns there (tried, no driver sized, not kept).
+The stage now sizes up a step every signal driver over 0.6 ns on its
+extraction, at most twice. It sized 32 drivers of the lane, among them
+place6790, which follows fanout8419 on the path, and the lane met timing:
 
-The unit's first layout (20a, on the first lane) met +0.223 ns in the flow.
-On the second lane it missed -0.195 ns (20b) on the FRAME packet's
-bin-center count, behind three delay cells that the hold repair after the
-clock tree had put on a path from out_data[40] with 0.3 ns of clock skew
-against it. The unit's flow now sets SETUP_SLACK_MARGIN to 0.2 ns, so that
-this repair keeps setup margin on the paths that it delays, and the unit
-was laid out again: +0.061 ns in the flow and at sign-off.
+.. code-block:: text
+
+   Signal drivers over the slew margin: 32 sized up
+   SIGNOFF OPEN dru_lane (not signed off): 26 passed; open: design, mutants, gatesim, power, ir;
+     not applicable: frozen, levels, faults
+
+The unit was laid out four times. The first (20a, on lane 20a) met
++0.223 ns in the flow. On lane 20b it missed -0.195 ns (20b) on the FRAME
+packet's bin-center count, behind three delay cells that the hold repair
+after the clock tree had put on a path from out_data[40] with 0.3 ns of
+clock skew against it. The unit's flow now sets SETUP_SLACK_MARGIN to 0.2 ns,
+so that this repair keeps setup margin on the paths that it delays, and the
+third unit (20c) met +0.061 ns at sign-off. The last unit, on the final lane,
+also takes the new driver rule in its repair stage, which sized 201 drivers
+(input buffers of the long strip nets among them) and first stopped on the
+unit's escaped register names, a fault of the rule's instance lookup that
+was mended before the run was repeated from the route.
 
 4. Sign-off
 ===========
 
-Both levels were signed off on 8 threads, the unit without its DRC, which
-ran in a run of its own and had not finished when this record was written.
+Both levels were signed off on 8 threads, the unit without its DRC.
 
 .. code-block:: text
 
-   SIGNOFF FAIL dru_lane (not signed off): 24 passed; failed: slack, record; open: design,
-     mutants, gatesim, power, ir; not applicable: frozen, levels, faults
+   SIGNOFF OPEN dru_lane (not signed off): 26 passed; open: design, mutants, gatesim, power, ir;
+     not applicable: frozen, levels, faults
    SIGNOFF FAIL dru (not signed off): 24 passed; failed: record; open: design, mutants,
      gatesim, power, ir, levels; not applicable: frozen, faults; not run: drc
 
-The record check failed at both levels because runs/signoff.csv held release
-1.1's figures. The file now holds Run 20's, without power, which sign-off
-could not measure.
+The unit's record check failed because runs/signoff.csv held the figures of
+unit 20c. The file now holds the final run's figures of both levels, without
+power, which sign-off could not measure. The unit's levels check is open
+because the lane's run is open.
 
 The open items come from the two KERNEL_WIDTH overrides. The locked bench
 passes its width to dru and dru passes the unit's width to each lane, while
@@ -141,57 +151,58 @@ overrides
 =========================  =====================  =====================
 gatesim                    22 of 22 runs pass     24 of 24 runs pass
 mutants, all and control   100% and 95%           100% and 100%
-power, workload            74.19 mW               not measured
-static drop, VDD and VSS   0.081%, 0.077%         not measured
+power, workload            74.19 mW               309.2 mW
+static drop, VDD and VSS   0.082%, 0.077%         0.613%, 0.563%
 =========================  =====================  =====================
 
-The unit's power on the copy counted the top's own 12.72 mW alone, because
-the lane's run on the copy was a partial one, so neither its power nor its
-drop stands for the unit.
+The unit's gatesim on the copy was run on the final unit and its mutants on
+unit 20c, whose RTL is the same. Its power and drop take the lane's power
+from a whole run of the lane on the copy, which passed every check but the
+copy's stale hand-off views and record.
 
 The main figures of both levels are compared with release 1.1's below.
 
 =======================================  ======================  ======================
 Figure                                   Run 18                  Run 20
 =======================================  ======================  ======================
-lane setup, slow corner                  +0.149 ns               -0.116 ns
-lane hold, slow, typical, fast           +0.115, +0.069,         +0.145, +0.096,
-                                         +0.054 ns               +0.057 ns
-lane clock slew                          47.1 ps                 42.7 ps
+lane setup, slow corner                  +0.149 ns               +0.046 ns
+lane hold, slow, typical, fast           +0.115, +0.069,         +0.146, +0.098,
+                                         +0.054 ns               +0.054 ns
+lane clock slew                          47.1 ps                 42.8 ps
 lane result drivers                      buf_1                   15 buf_4, 1 buf_8
-unit setup, slow corner                  +0.199 ns               +0.061 ns
-unit hold, slow, typical, fast           +0.250, +0.144,         +0.130, +0.050,
-                                         +0.061 ns               +0.091 ns
-unit clock slew                          118.5 ps                134.4 ps
+unit setup, slow corner                  +0.199 ns               +0.344 ns
+unit hold, slow, typical, fast           +0.250, +0.144,         +0.173, +0.110,
+                                         +0.061 ns               +0.035 ns
+unit clock slew                          118.5 ps                112.4 ps
 logic cells of the top (sign-off count)  3,199                   3,199
 =======================================  ======================  ======================
 
 5. Own Checks
 =============
 
-make unit-checks ran on the final databases and netlists with both levels'
-sign-off extraction. The floorplan check of both levels (chains of 4 x 779
-and 4 x 196 flops), the IR feed points of signoff/dru.toml, make handoff and
-make handoff-check, bist_isolation, reset_x, bist_netlist (5,170 cycles in
-both runs) and scan_shift (20 chains, 13,248 flops) passed. Flat timing
-failed on the lane's own miss:
+make unit-checks passed on the final databases and netlists with both
+levels' sign-off extraction: the floorplan check of both levels (chains of
+4 x 779 and 4 x 196 flops), the IR feed points of signoff/dru.toml, make
+handoff and make handoff-check, bist_isolation, reset_x, bist_netlist (5,170
+cycles in both runs), scan_shift (20 chains, 13,248 flops) and flat timing:
 
 .. code-block:: text
 
    mode   corner  setup WNS  hold WNS  in setup  in hold  out setup  out hold  BIST setup  BIST hold
-   func   slow       -0.101     0.145     0.349    0.895      0.265     0.666       4.311      1.299
-   func   fast        2.629     0.057     2.629    0.137      3.147     0.298       6.790      0.262
-   shift  slow       17.491     0.246    17.491    0.895     25.751     0.666      35.837      1.299
+   func   slow        0.053     0.030     0.618    1.040      0.936     0.072       3.933      2.071
+   func   fast        2.753     0.036     2.793    0.267      3.223     0.036       6.674      0.569
+   shift  slow       18.143     0.031    18.143    1.041     25.864     0.072      35.459      2.071
    func slow: bist_enable: 0 at 4 lane enable registers
    func slow: violators of max slew 0, max capacitance 0, max fanout 0
-   func slow: nets across the lane pins, worst slack of max capacitance 0.120, max slew 0.690, 0 violators
-   FAIL flat_timing
+   func slow: nets across the lane pins, worst slack of max capacitance 0.190, max slew 0.590, 0 violators
+   PASS flat_timing
 
 bist gives the figures of func. The BIST enable transfer from the controller
-into the four lanes' enable registers has +4.311 ns of setup at the slow
-corner and +0.262 ns of hold at the fast one. The flat check's selftest
-passed. With a capacitance limit of 0.1 pF on every driver the check failed
-as it must:
+into the four lanes' enable registers has +3.933 ns of setup at the slow
+corner and +0.569 ns of hold at the fast one. On unit 20c the flat check
+failed on lane 20b's miss (-0.101 ns), as it must. The flat check's selftest
+passed on unit 20c. With a capacitance limit of 0.1 pF on every driver the
+check failed as it must:
 
 .. code-block:: text
 
@@ -203,6 +214,9 @@ as it must:
 6. Not Run
 ==========
 
-The unit's DRC did not finish in this run, and make signoff was not run
-from a clean clone on these commits. The unit's power and static drop were
-not measured. The release runs (signoff run --release) were not made.
+The unit's DRC with the main and extra rules (about 5 hours in Run 18) was
+not run on the final unit, and make signoff was not run from a clean clone
+on these commits. The release runs (signoff run --release) were not made.
+The lane and unit of this record were built by the flow in steps from the
+working copy, the final lane from its global route of 20b and the final unit
+from its global route.

@@ -101,16 +101,21 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 20     lane   global route        +0.004    0.00      -0.021    0         --     --          Run 20
 20a    lane   GDS, extracted      -0.175    -0.89     +0.038    0         0      --          Run 20
 20a    lane   sign-off            -0.231    -1.54     --        --        0      --          Run 20
-20     lane   GDS, extracted      -0.116    -0.13     +0.045    0         0      1,189,007   Run 20
-20     lane   sign-off            -0.116    -0.13     +0.057    --        0      --          Run 20
+20b    lane   GDS, extracted      -0.116    -0.13     +0.045    0         0      1,189,007   Run 20
+20b    lane   sign-off            -0.116    -0.13     +0.057    --        0      --          Run 20
+20     lane   GDS, extracted      +0.044    0.00      +0.054    0         0      1,189,176   Run 20
+20     lane   sign-off            +0.046    0.00      +0.054    --        0      --          Run 20
 20a    top    GDS, extracted      +0.223    0.00      +0.039    0         0      --          Run 20
 20b    top    GDS, extracted      -0.195    -0.73     +0.105    0         0      --          Run 20
-20     top    placed              +0.212    0.00      --        --        --     --          Run 20
-20     top    clock tree          -0.597    -22.89    -0.342    --        --     --          Run 20
-20     top    global route        -0.233    -0.28     +0.080    0         --     --          Run 20
-20     top    GDS, extracted      +0.061    0.00      +0.104    0         0      9,285,792   Run 20
-20     top    sign-off, no DRC    +0.061    0.00      +0.050    --        --     --          Run 20
-20     unit   flat timing         -0.101    -0.42     +0.057    --        --     --          Run 20
+20c    top    GDS, extracted      +0.061    0.00      +0.104    0         0      9,285,792   Run 20
+20c    top    sign-off, no DRC    +0.061    0.00      +0.050    --        --     --          Run 20
+20c    unit   flat timing         -0.101    -0.42     +0.057    --        --     --          Run 20
+20     top    placed              +0.069    0.00      --        --        --     --          Run 20
+20     top    clock tree          -0.058    -0.06     +0.081    --        --     --          Run 20
+20     top    global route        +0.059    0.00      +0.082    0         --     --          Run 20
+20     top    GDS, extracted      +0.320    0.00      +0.056    0         0      9,277,854   Run 20
+20     top    sign-off, no DRC    +0.344    0.00      +0.035    --        --     --          Run 20
+20     unit   flat timing         +0.053    0.00      +0.030    --        --     --          Run 20
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -127,10 +132,12 @@ repeats Run E2. Run 19 is the 130 MHz grade's trial at 7.692 ns
 (make GRADE=130), first with release 1.1's sources unchanged and then with
 the changes of its record. Its lane flow figures are the flow's own
 constraints, which leave scan_en free. Run 20 lays out both levels again
-from the sources with ECO 1's patch and three corrections: 20a is its first
+from the sources with ECO 1's patch and three corrections. 20a is its first
 lane, whose repair stage's hold repair cost the configuration snapshot paths
-their setup, and the unit on that lane, and 20b the unit on the second lane
-before the unit's hold repair kept setup margin. The lane's placed utilization was
+their setup, and the unit on that lane. 20b is the second lane, whose repair
+stage left a weak fan-out driver, and the unit on it before the unit's hold
+repair kept setup margin, and 20c that unit with the margin. The rows
+without a letter are the final lane and unit. The lane's placed utilization was
 52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

@@ -65,16 +65,16 @@ figures from the flow's own reports.
 | Top cells, own logic | about 3,100 (corrected in the specification, section 1) | 3,440 synthesized, 3,199 logic cells (sign-off count) |
 | Unit cells as placed, lanes and top | about 80,000 | 85,047 logic cells (sign-off count) |
 | SRAMs as placed | 20 | 20 |
-| Lane setup slack, sign-off, slow corner | at least 0 | **-0.116 ns**, 2 endpoints (open, see below) |
-| Lane hold slack, sign-off | at least 0 | +0.145 ns (slow), +0.096 ns (typical), +0.057 ns (fast) |
-| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.7 ps, result outputs at 0.3 pF |
+| Lane setup slack, sign-off, slow corner | at least 0 | +0.046 ns |
+| Lane hold slack, sign-off | at least 0 | +0.146 ns (slow), +0.098 ns (typical), +0.054 ns (fast) |
+| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.8 ps, result outputs at 0.3 pF |
 | Lane DRC (main rules) and LVS | clean | clean |
-| Lane static IR drop | 1.5% | 0.081% (VDD), 0.077% (VSS) at 74.19 mW, measured only on a copy without the two parameter overrides (below) |
-| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.061 ns (slow), hold +0.130 ns (slow), +0.050 ns (typical), +0.091 ns (fast) |
-| Unit clock slew | 150 ps | 134.4 ps |
-| Unit static IR drop, fed at the strap ends | 1.5% | not measured: its power is that of the bench on the final netlist, which does not build (below) |
-| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not finished in Run 20 |
-| Flat timing, both levels, every mode | slack at least 0 | **setup -0.101 ns** (slow), on the lane's own miss; hold +0.145 ns (slow), +0.057 ns (fast); BIST enable transfer +4.311 ns setup, +1.299 / +0.262 ns hold; into the lanes +0.349 / +0.137 ns, out of the lanes +0.265 / +0.298 ns (setup at slow, hold at fast) |
+| Lane static IR drop | 1.5% | 0.082% (VDD), 0.077% (VSS) at 74.19 mW, measured only on a copy without the two parameter overrides (below) |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.344 ns (slow), hold +0.173 ns (slow), +0.110 ns (typical), +0.035 ns (fast) |
+| Unit clock slew | 150 ps | 112.4 ps |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.613% (VDD), 0.563% (VSS) at 309.2 mW, measured only on a copy without the two parameter overrides (below) |
+| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not run on the final unit |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.053 ns (slow), hold +0.030 ns (slow), +0.036 ns (fast); BIST enable transfer +3.933 ns setup, +0.569 ns hold (fast); into the lanes +0.618 / +0.267 ns, out of the lanes +0.936 / +0.036 ns (setup at slow, hold at fast) |
 | Lane utilization | 52% | 52.3% routed |
 | Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 |
 | Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 |
@@ -90,7 +90,7 @@ shows each, on the databases of Run 20.
 
 | Exit criterion | Shown by | Result, Run 20 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | FAIL, setup -0.101 ns on the lane's kernel-sum path; every other group and mode passes, and no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.120 pF) |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.053 ns, hold +0.030 ns; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.190 pF) |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
 | Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 4 x 196 |
@@ -98,12 +98,6 @@ shows each, on the databases of Run 20.
 
 What stands open:
 
-* The lane's setup slack at sign-off is -0.116 ns on two kernel-sum
-  endpoints, behind a fan-out buf_1 of window_mask that drives 0.21 pF at
-  1.36 ns of slew once the routed lane's repair stage has routed every net
-  again. The repair stage's hold repair now keeps 0.3 ns of setup on the
-  paths that it delays, which cleared the first run's -0.231 ns on the
-  configuration snapshot registers. The lane fails its sign-off on this.
 * The locked testbench passes KERNEL_WIDTH to dru, and dru passes it to each
   lane. A netlist and the mutated design keep no parameter, so sign-off cannot
   build the bench for gatesim, mutants, power and IR drop at either level,
@@ -112,9 +106,11 @@ What stands open:
   the two overrides, which at K = 3 elaborate the same design, on the same
   netlists and databases, and passed (Run 20). The netlist BIST check
   declares the built width on its copy of the top netlist.
-* The unit's DRC with the main and extra rules takes about 5 hours and had
-  not finished when Run 20 was recorded. `make signoff` from a clean clone
-  has not been run on these commits.
+* The unit's DRC with the main and extra rules takes about 5 hours and was
+  not run on the final unit of Run 20. `make signoff` from a clean clone has
+  not been run on these commits. Apart from the rows in signoff/pending and
+  the record figures, which runs/signoff.csv now holds, the lane's and the
+  unit's sign-off runs passed every check that they ran.
 
 Known weaknesses, none of which a check fails: synthesis merges the BIST
 collars' pin registers into one set per lane, which the specification's text
