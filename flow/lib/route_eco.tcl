@@ -216,31 +216,35 @@ puts "SRAM input slew: $sized drivers sized up"
 
 # This stage routes every net again, and the antenna repair that follows can
 # lengthen a long net by half, which its driver's estimate here does not see.
-# Each signal driver over 0.6 ns of slew on this extraction, against the
-# flow's 1.0 ns limit, is sized up a step, at most twice (Run 20: a fan-out
-# buf_1 of window_mask drove 0.21 pF at 1.36 ns after routing and left two
-# kernel-sum endpoints at -0.116 ns).
-set driver_limit 0.6
-set sized        0
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || $net eq "NULL"} continue
-  set db_net [sta::sta_to_db_net $net]
-  if {$db_net eq "NULL" || $db_net eq "" || [$db_net getSigType] ne "SIGNAL"} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
-  for {set step 0} {$step < 2} {incr step} {
-    if {[get_property $pin slew_max] < $driver_limit} break
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} break
-    set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $drive}]]
-    if {$stronger eq "NULL"} break
-    $inst swapMaster $stronger
-    incr sized
-    puts "Driver [get_full_name $pin]: $master sized to [$stronger getName]"
+# Each signal driver over 0.6 ns of slew, against the flow's 1.0 ns limit, is
+# sized up a step, at most twice (Run 20: a fan-out buf_1 of window_mask
+# drove 0.21 pF at 1.36 ns after routing and left two kernel-sum endpoints at
+# -0.116 ns).
+proc ::eco_size_drivers {new_only} {
+  set sized 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq "" || [$db_net getSigType] ne "SIGNAL"} continue
+    if {$new_only && [dict exists $::eco_before [$db_net getName]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+    for {set step 0} {$step < 2} {incr step} {
+      if {[get_property $pin slew_max] < 0.6} break
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]} break
+      set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $drive}]]
+      if {$stronger eq "NULL"} break
+      $inst swapMaster $stronger
+      incr sized
+      puts "Driver [get_full_name $pin]: $master sized to [$stronger getName]"
+    }
   }
+  return $sized
 }
-puts "Signal drivers over the slew margin: $sized sized up"
+
+puts "Signal drivers over the slew margin: [::eco_size_drivers 0] sized up"
 
 detailed_placement
 check_placement
@@ -255,6 +259,23 @@ foreach net [::eco_signal_nets] {
 }
 puts "ECO nets changed: $changed"
 
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Drivers of the nets that the repairs created
+# ----------------------------------------------------------------------------
+
+# A net that the repairs above created has no extraction, so its driver was
+# chosen and judged without wire (EST-0027). Once it is routed globally, its
+# driver is judged again on that route (Run 21: repair_design put a fan-out
+# buf_1 of window_mask on a 600 um net, which reached 1.56 ns and left a
+# kernel-sum endpoint at -0.019 ns).
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "Drivers of new nets over the slew margin: [::eco_size_drivers 1] sized up"
+detailed_placement
+check_placement
+global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The router stops on a diagonal segment (DRT-1010) where it reads back its
