@@ -94,19 +94,25 @@ kernel-sum endpoints remained:
         9  0.214   1.355   1.134   4.019 ^ fanout8419/X (sg13g2_buf_1)
 
 fanout8419 drove 0.21 pF at 1.36 ns of slew, over the flow's 1.0 ns limit,
-once the stage had routed every net again and repaired its antennas. On
-the stage's own extraction before that routing its slew was under 0.6 ns,
-so the stage's repair_design did not touch it, and neither did a rule that
-sizes up every driver over 0.9 ns there (tried, no driver sized, not kept).
-The stage now sizes up a step every signal driver over 0.6 ns on its
-extraction, at most twice. It sized 32 drivers of the lane, among them
-place6790, which follows fanout8419 on the path, and the lane met timing:
+once the stage had routed every net again and repaired its antennas. A rule
+that sizes up every driver over 0.9 ns on the stage's extraction sized none
+(tried, not kept). The stage then sized up a step every signal driver over
+0.6 ns on its extraction, at most twice. It sized 32 drivers of the lane,
+among them place6790, which follows fanout8419 on the path, and the lane met
+timing:
 
 .. code-block:: text
 
    Signal drivers over the slew margin: 32 sized up
    SIGNOFF OPEN dru_lane (not signed off): 26 passed; open: design, mutants, gatesim, power, ir;
      not applicable: frozen, levels, faults
+
+Run 21 found that this lane was met by chance. fanout8419 is made by the
+stage's own repair_design, so its net had no extraction and no wire when the
+stage judged it, and neither rule could see it. The 32 drivers were counted
+by the rule's first form, whose lookup by instance name skipped every
+register. The rule as committed sizes 42, and the clean rebuild of Run 21
+missed by 0.019 ns on the same path (runs/21_clean_rebuild.rst).
 
 The unit was laid out four times. The first (20a, on lane 20a) met
 +0.223 ns in the flow. On lane 20b it missed -0.195 ns (20b) on the FRAME

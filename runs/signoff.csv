@@ -2,18 +2,18 @@ name,figure,value
 dru,bench_bist_cycles,5170
 dru,bench_latency_cycles,14
 dru,bench_mpixels_per_s,227.8
-dru,cell_area_um2,103187
+dru,cell_area_um2,104361
 dru,core_area_um2,1.01198e+07
 dru,die_area_um2,1.03766e+07
 dru,excepted_endpoints,906
 dru,exceptions,12
-dru,hold_slack_ns,0.035472
+dru,hold_slack_ns,0.02765
 dru,max_delays_ns,48.474
 dru,period_ns,8.474
-dru,setup_slack_ns,0.343914
+dru,setup_slack_ns,0.349005
 dru,synth_cells,3440
 dru,timed_endpoints,7359
-dru,wire_length_um,859172
+dru,wire_length_um,873619
 dru_eco,bench_bist_cycles,5170
 dru_eco,bench_latency_cycles,14
 dru_eco,bench_mpixels_per_s,227.8
@@ -33,14 +33,14 @@ dru_eco,wire_length_um,940762
 dru_lane,bench_bist_cycles,5170
 dru_lane,bench_latency_cycles,14
 dru_lane,bench_mpixels_per_s,227.8
-dru_lane,cell_area_um2,438666
+dru_lane,cell_area_um2,438678
 dru_lane,core_area_um2,2.27367e+06
 dru_lane,die_area_um2,2.29367e+06
 dru_lane,excepted_endpoints,0
 dru_lane,exceptions,8
-dru_lane,hold_slack_ns,0.053773
+dru_lane,hold_slack_ns,0.057719
 dru_lane,period_ns,8.474
-dru_lane,setup_slack_ns,0.045504
+dru_lane,setup_slack_ns,0.244368
 dru_lane,synth_cells,21316
 dru_lane,timed_endpoints,29338
-dru_lane,wire_length_um,1.52363e+06
+dru_lane,wire_length_um,1.52354e+06
