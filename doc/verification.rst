@@ -248,7 +248,7 @@ section 2, give the results below. Without the lane bench, which does not
 count at a release, the lane's control draw catches 17 of 20. The testbench
 passes its KERNEL_WIDTH to dru, and dru passes it to the lanes, while the
 mutated design keeps no parameter, so sign-off's mutant check cannot build
-the bench on these sources. The figures below are from Run 20, on a copy
+the bench on these sources. The figures below are from Run 21, on a copy
 of the sources without the two overrides, which at K = 3 elaborate the same
 design.
 

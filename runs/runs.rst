@@ -116,6 +116,23 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 20     top    GDS, extracted      +0.320    0.00      +0.056    0         0      9,277,854   Run 20
 20     top    sign-off, no DRC    +0.344    0.00      +0.035    --        --     --          Run 20
 20     unit   flat timing         +0.053    0.00      +0.030    --        --     --          Run 20
+21a    lane   placed              -0.095    -1.29     --        --        --     --          Run 21
+21a    lane   clock tree          -0.033    -0.75     -0.120    --        --     --          Run 21
+21a    lane   global route        +0.004    0.00      -0.021    0         --     --          Run 21
+21a    lane   GDS, extracted      -0.019    -0.02     +0.054    0         0      1,189,181   Run 21
+21a    lane   sign-off            -0.019    -0.02     +0.056    --        0      --          Run 21
+21a    top    placed              +0.159    0.00      --        --        --     --          Run 21
+21a    top    clock tree          -0.016    -0.02     +0.080    --        --     --          Run 21
+21a    top    global route        +0.196    0.00      +0.083    0         --     --          Run 21
+21a    top    GDS, extracted      +0.357    0.00      +0.060    0         0      9,277,893   Run 21
+21     lane   GDS, extracted      +0.036    0.00      +0.053    0         0      1,189,190   Run 21
+21     lane   sign-off            +0.244    0.00      +0.058    --        0      --          Run 21
+21     top    placed              +0.064    0.00      --        --        --     --          Run 21
+21     top    clock tree          -0.011    -0.01     +0.080    --        --     --          Run 21
+21     top    global route        +0.186    0.00      +0.081    0         --     --          Run 21
+21     top    GDS, extracted      +0.391    0.00      +0.002    0         0      9,279,027   Run 21
+21     top    sign-off, no DRC    +0.349    0.00      +0.028    --        --     --          Run 21
+21     unit   flat timing         +0.510    0.00      +0.051    --        --     --          Run 21
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -136,8 +153,12 @@ from the sources with ECO 1's patch and three corrections. 20a is its first
 lane, whose repair stage's hold repair cost the configuration snapshot paths
 their setup, and the unit on that lane. 20b is the second lane, whose repair
 stage left a weak fan-out driver, and the unit on it before the unit's hold
-repair kept setup margin, and 20c that unit with the margin. The rows
-without a letter are the final lane and unit. The lane's placed utilization was
-52.9% in Run 02 and 53.1% with scan in Run 04. The DRC column counts the detailed router's markers. The area is the
+repair kept setup margin, and 20c that unit with the margin. Its rows
+without a letter are its last lane and unit. Run 21 is the rebuild from a
+clean clone: 21a at Run 20's commit, whose lane missed by 0.019 ns, and 21
+the lane routed again from 21a's global route with the repair stage's fix,
+and the unit on it. The lane's placed utilization was 52.9% in Run 02 and
+53.1% with scan in Run 04. The DRC column counts the detailed router's
+markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
 the top. The sign-off TNS is the sum of the misses that the tool reports.

@@ -17,8 +17,9 @@ doc/bist_scan.rst and the test plan in doc/verification.rst.
 ## Status: corrections to release 1.1, not signed off
 
 Release 1.1 is the last release. The main branch holds release 1.1 with
-three corrections, and both levels were laid out again for them in Run 20
-(runs/20_corrections.rst). Its unit is not signed off, and no release has
+three corrections. Both levels were laid out again for them in Run 20
+(runs/20_corrections.rst) and rebuilt from a clean clone in Run 21
+(runs/21_clean_rebuild.rst). The unit is not signed off, and no release has
 been made from it.
 
 * The unit passes its KERNEL_WIDTH to the four lanes. Before, every lane
@@ -51,11 +52,11 @@ commit. Release 1.1's figures are in runs/18_release_1_1.rst.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and what Run 20 measured are listed below. Sign-off figures are
+The targets and what Run 21 measured are listed below. Sign-off figures are
 from `signoff run` on each level, the unit's without its DRC, and flow
 figures from the flow's own reports.
 
-| Target | Limit | Measured, Run 20 |
+| Target | Limit | Measured, Run 21 |
 |---|---|---|
 | Throughput | at least 207.4 Mpixel/s | 227.8 Mpixel/s (bench, workload) |
 | Latency | at most 16 cycles | 14 cycles (bench, every run); 16 cycles at K = 7 (workload_k7) |
@@ -65,16 +66,16 @@ figures from the flow's own reports.
 | Top cells, own logic | about 3,100 (corrected in the specification, section 1) | 3,440 synthesized, 3,199 logic cells (sign-off count) |
 | Unit cells as placed, lanes and top | about 80,000 | 85,047 logic cells (sign-off count) |
 | SRAMs as placed | 20 | 20 |
-| Lane setup slack, sign-off, slow corner | at least 0 | +0.046 ns |
-| Lane hold slack, sign-off | at least 0 | +0.146 ns (slow), +0.098 ns (typical), +0.054 ns (fast) |
-| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.8 ps, result outputs at 0.3 pF |
+| Lane setup slack, sign-off, slow corner | at least 0 | +0.244 ns |
+| Lane hold slack, sign-off | at least 0 | +0.146 ns (slow), +0.096 ns (typical), +0.058 ns (fast) |
+| Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.4 ps, result outputs at 0.3 pF |
 | Lane DRC (main rules) and LVS | clean | clean |
-| Lane static IR drop | 1.5% | 0.082% (VDD), 0.077% (VSS) at 74.19 mW, measured only on a copy without the two parameter overrides (below) |
-| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.344 ns (slow), hold +0.173 ns (slow), +0.110 ns (typical), +0.035 ns (fast) |
-| Unit clock slew | 150 ps | 112.4 ps |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.613% (VDD), 0.563% (VSS) at 309.2 mW, measured only on a copy without the two parameter overrides (below) |
-| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not run on the final unit |
-| Flat timing, both levels, every mode | slack at least 0 | setup +0.053 ns (slow), hold +0.030 ns (slow), +0.036 ns (fast); BIST enable transfer +3.933 ns setup, +0.569 ns hold (fast); into the lanes +0.618 / +0.267 ns, out of the lanes +0.936 / +0.036 ns (setup at slow, hold at fast) |
+| Lane static IR drop | 1.5% | 0.082% (VDD), 0.078% (VSS) at 74.20 mW, measured only on a copy without the two parameter overrides (below) |
+| Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.349 ns (slow), hold +0.221 ns (slow), +0.105 ns (typical), +0.028 ns (fast) |
+| Unit clock slew | 150 ps | 104.1 ps |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.603% (VDD), 0.565% (VSS) at 309.5 mW, measured only on a copy without the two parameter overrides (below) |
+| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not run to its end on the final unit (below) |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.510 ns (slow), hold +0.056 ns (slow), +0.051 ns (fast); BIST enable transfer +4.285 ns setup, +0.410 ns hold (fast); into the lanes +0.549 / +0.213 ns, out of the lanes +0.608 / +0.053 ns (setup at slow, hold at fast) |
 | Lane utilization | 52% | 52.3% routed |
 | Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 |
 | Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 |
@@ -86,11 +87,11 @@ figures from the flow's own reports.
 | Coverage, top | 90% lines and branches | 99.2% and 97.4% |
 
 The exit criteria of the requirements are listed below with the check that
-shows each, on the databases of Run 20.
+shows each, on the databases of Run 21.
 
-| Exit criterion | Shown by | Result, Run 20 |
+| Exit criterion | Shown by | Result, Run 21 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.053 ns, hold +0.030 ns; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.190 pF) |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.510 ns, hold +0.051 ns; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.200 pF) |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
 | Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 4 x 196 |
@@ -189,10 +190,11 @@ hand-off views of the unit and the lane into build/handoff and
 views: the lane first, whose sign-off then runs beside the unit's stages,
 then the unit's sign-off (signoff/dru.toml) and `make unit-checks`, which runs
 the floorplan, IR feed point, netlist, hand-off and flat timing checks. In
-Run 20, on 8 threads, the lane took about 30 minutes to GDS and its views,
-its sign-off 9 minutes, the unit about 15 minutes to GDS, and the unit's
-sign-off without DRC 7 minutes. In Run 18 the unit's DRC took 4 h 53 min,
-nearly all of it in the extra rules' latch-up part (LU.c and LU.c1), which runs flat on one thread.
+Run 21a, on 8 threads, the lane took 29 minutes to GDS and its views, its
+sign-off 9 minutes, the unit 17 minutes to GDS, and the unit's sign-off
+without DRC 9 minutes. The unit's DRC took 4 h 53 min in Run 18, nearly all
+of it in the extra rules' latch-up part (LU.c and LU.c1), which runs flat on
+one thread. Its other decks took 24 minutes in Run 21a.
 
 ## Layout of the repository
 
