@@ -114,6 +114,19 @@ unit hold, slow, typical, fast           +0.173, +0.110,         +0.221, +0.105,
 unit clock slew                          112.4 ps                104.1 ps
 =======================================  ======================  ======================
 
+make signoff was then run again from a clean clone of e6a7bb2, the commit
+that holds the fix and Run 21's hand-off views and figures. It built the
+same netlists and DEF files of both levels as Run 21, byte for byte. Its
+lane sign-off is open only on the pending items, and the unit's passed
+every check that finished before its DRC, rebuilt included:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dru_lane (not signed off): 25 passed; open: design, mutants, gatesim, power, ir;
+     not applicable: lock, frozen, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        60 of 60 items passed, 91 s
+
 5. Own Checks
 =============
 
@@ -139,8 +152,10 @@ bist gives the figures of func.
 6. Not Run
 ==========
 
-The unit's DRC with the main and extra rules was not run on Run 21's unit,
-since its latch-up part alone takes over four hours. On the unit of 21a,
+The unit's DRC with the main and extra rules was not run to its end on Run
+21's unit, since its latch-up part alone takes over four hours, and the
+second make signoff did not reach its unit checks for the same reason. They
+ran on Run 21's identical databases (section 5). On the unit of 21a,
 whose top-level flow is the same and whose lanes differ from Run 21's in
 the repair stage's three resized drivers and their routing, the main rules
 and every extra deck but the latch-up rules (LU.c, LU.c1) found nothing.

@@ -19,8 +19,9 @@ doc/bist_scan.rst and the test plan in doc/verification.rst.
 Release 1.1 is the last release. The main branch holds release 1.1 with
 three corrections. Both levels were laid out again for them in Run 20
 (runs/20_corrections.rst) and rebuilt from a clean clone in Run 21
-(runs/21_clean_rebuild.rst). The unit is not signed off, and no release has
-been made from it.
+(runs/21_clean_rebuild.rst). A second `make signoff` from a clean clone
+built the same netlists and DEF files of both levels. The unit is not signed
+off, and no release has been made from it.
 
 * The unit passes its KERNEL_WIDTH to the four lanes. Before, every lane
   summed a 3-column kernel whatever width the unit was built with. The
@@ -105,13 +106,14 @@ What stands open:
   and its design check rejects both overrides. These stand in
   signoff/pending. The same checks were run on a copy of the sources without
   the two overrides, which at K = 3 elaborate the same design, on the same
-  netlists and databases, and passed (Run 20). The netlist BIST check
+  netlists and databases, and passed (Run 21). The netlist BIST check
   declares the built width on its copy of the top netlist.
 * The unit's DRC with the main and extra rules takes about 5 hours and was
-  not run on the final unit of Run 20. `make signoff` from a clean clone has
-  not been run on these commits. Apart from the rows in signoff/pending and
-  the record figures, which runs/signoff.csv now holds, the lane's and the
-  unit's sign-off runs passed every check that they ran.
+  not run on Run 21's unit. On the unit of Run 21a the main rules and every
+  extra deck but the latch-up rules found nothing. Apart from the rows in
+  signoff/pending, the lane's and the unit's sign-off runs passed every
+  check that they ran once the hand-off views and runs/signoff.csv held
+  Run 21's figures.
 
 Known weaknesses, none of which a check fails: synthesis merges the BIST
 collars' pin registers into one set per lane, which the specification's text
