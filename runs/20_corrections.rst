@@ -110,9 +110,9 @@ timing:
 Run 21 found that this lane was met by chance. fanout8419 is made by the
 stage's own repair_design, so its net had no extraction and no wire when the
 stage judged it, and neither rule could see it. The 32 drivers were counted
-by the rule's first form, whose lookup by instance name skipped every
-register. The rule as committed sizes 42, and the clean rebuild of Run 21
-missed by 0.019 ns on the same path (runs/21_clean_rebuild.rst).
+by the rule's first form, whose lookup by instance name missed nine register
+outputs and one gate. The rule as committed sizes 42, and the clean rebuild
+of Run 21 missed by 0.019 ns on the same path (runs/21_clean_rebuild.rst).
 
 The unit was laid out four times. The first (20a, on lane 20a) met
 +0.223 ns in the flow. On lane 20b it missed -0.195 ns (20b) on the FRAME

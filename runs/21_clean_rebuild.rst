@@ -18,7 +18,7 @@ clone, as the requirements ask of a signed-off design. Every run was made on
 
 make signoff was started from a clean clone of bc7461c, the commit of Run 20's
 record, in an empty build folder and with an empty HOME. Up to the lane's
-first detailed route it repeated Run 20 exactly: the repair stage on the
+first detailed route it gave Run 20's figures, and the repair stage on the
 routed lane (flow/lib/route_eco.tcl) read the same slacks on its extraction.
 
 .. code-block:: text
@@ -39,9 +39,9 @@ Run 20b by 0.019 ns:
 
 Its rebuilt check also failed, since the committed hand-off views were Run
 20's. Run 20's final lane had been routed with the first form of the driver
-rule, whose lookup by instance name skipped every register. The form that
-was committed finds the instances through the timer and sizes register
-outputs too, and the lane was not laid out again with it.
+rule, whose lookup by instance name missed nine register outputs and one
+gate. The form that was committed finds the instances through the timer and
+sizes those ten too, and the lane had not been laid out again with it.
 
 3. Cause and Fix
 ================
@@ -153,10 +153,11 @@ bist gives the figures of func.
 ==========
 
 The unit's DRC with the main and extra rules was not run to its end on Run
-21's unit, since its latch-up part alone takes over four hours, and the
-second make signoff did not reach its unit checks for the same reason. They
-ran on Run 21's identical databases (section 5). On the unit of 21a,
-whose top-level flow is the same and whose lanes differ from Run 21's in
-the repair stage's three resized drivers and their routing, the main rules
-and every extra deck but the latch-up rules (LU.c, LU.c1) found nothing.
-The release runs (signoff run --release) were not made.
+21's unit, since its latch-up decks (LU.c and LU.c1) run flat on one thread
+for over four hours, and the second make signoff did not reach its unit
+checks for the same reason. Those checks ran on Run 21's identical
+databases (section 5). In the second make signoff the DRC's other decks,
+the main rules and extra decks 0 to 3 and 5, had finished and reported no
+violation when this record was written, but a DRC that has not ended is no
+result. The same holds for 21a's unit. The release runs (signoff run
+--release) were not made.

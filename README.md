@@ -109,8 +109,9 @@ What stands open:
   netlists and databases, and passed (Run 21). The netlist BIST check
   declares the built width on its copy of the top netlist.
 * The unit's DRC with the main and extra rules takes about 5 hours and was
-  not run on Run 21's unit. On the unit of Run 21a the main rules and every
-  extra deck but the latch-up rules found nothing. Apart from the rows in
+  not run to its end on Run 21's unit. Its decks other than the latch-up
+  rules ended with no violation, but the check as a whole did not end, so
+  it has no result. Apart from the rows in
   signoff/pending, the lane's and the unit's sign-off runs passed every
   check that they ran once the hand-off views and runs/signoff.csv held
   Run 21's figures.
