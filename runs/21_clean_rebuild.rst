@@ -159,5 +159,14 @@ checks for the same reason. Those checks ran on Run 21's identical
 databases (section 5). In the second make signoff the DRC's other decks,
 the main rules and extra decks 0 to 3 and 5, had finished and reported no
 violation when this record was written, but a DRC that has not ended is no
-result. The same holds for 21a's unit. The release runs (signoff run
---release) were not made.
+result. The same holds for 21a's unit.
+
+signoff run --release on the lane of the second make signoff failed only on
+the checks of signoff/pending, which a release may not leave open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dru_lane (not signed off): 25 passed; failed: design, mutants, gatesim, power, ir;
+     not applicable: lock, frozen, levels, faults
+
+The unit's release run was not made, since it repeats the DRC.
