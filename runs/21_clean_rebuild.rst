@@ -154,12 +154,26 @@ bist gives the figures of func.
 
 The unit's DRC with the main and extra rules was not run to its end on Run
 21's unit, since its latch-up decks (LU.c and LU.c1) run flat on one thread
-for over four hours, and the second make signoff did not reach its unit
+for nearly four hours, and the second make signoff did not reach its unit
 checks for the same reason. Those checks ran on Run 21's identical
 databases (section 5). In the second make signoff the DRC's other decks,
 the main rules and extra decks 0 to 3 and 5, had finished and reported no
 violation when this record was written, but a DRC that has not ended is no
-result. The same holds for 21a's unit.
+result.
+
+21a's make signoff ran to its end. Its unit, whose top-level flow is Run
+21's and whose lanes differ in the three resized drivers and their routing,
+passed the DRC in 3 h 53 min, 3 h 46 min of it in the latch-up decks. Its
+sign-off failed only on rebuilt, against Run 20's views, and its flat
+timing failed as it must on the lane's miss:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 13950 s
+   SIGNOFF FAIL dru (not signed off): 24 passed; failed: rebuilt; open: design, mutants,
+     gatesim, power, ir, levels; not applicable: lock, frozen, faults
+   ERROR: func slow setup WNS -0.014 ns
+   FAIL flat_timing
 
 signoff run --release on the lane of the second make signoff failed only on
 the checks of signoff/pending, which a release may not leave open:

@@ -125,6 +125,8 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 21a    top    clock tree          -0.016    -0.02     +0.080    --        --     --          Run 21
 21a    top    global route        +0.196    0.00      +0.083    0         --     --          Run 21
 21a    top    GDS, extracted      +0.357    0.00      +0.060    0         0      9,277,893   Run 21
+21a    top    sign-off            +0.328    0.00      +0.070    --        0      --          Run 21
+21a    unit   flat timing         -0.014    -0.05     +0.002    --        --     --          Run 21
 21     lane   GDS, extracted      +0.036    0.00      +0.053    0         0      1,189,190   Run 21
 21     lane   sign-off            +0.244    0.00      +0.058    --        0      --          Run 21
 21     top    placed              +0.064    0.00      --        --        --     --          Run 21
