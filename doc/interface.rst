@@ -360,26 +360,26 @@ While test_mode is high, rst_n drives the internal resets directly.
 
 The outcome wherever two requests meet on one resource is given below.
 
-=========================================  =========================================
-Requests that meet                         Outcome
-=========================================  =========================================
-WRITE during a frame                       the register changes at once, the lanes
-                                           take it at the next frame boundary
-WRITE and READBACK                         READBACK reports the values written
-                                           before its header
-BIST_START during a frame                  the frame is cut, the test runs, the
-                                           next admitted frame is refined
-BIST_START during a test                   ignored
-WRITE or READBACK during a test            accepted as outside a test
-status word and result word on out0        the result word leaves, the status word
-                                           waits for the next free cycle
-two status packets queued                  BIST, then FRAME, then CONFIG
-READBACK while a CONFIG packet waits       merged, and the packet reports the
-                                           values written before the last
-                                           READBACK's header
-READBACK as the packet ahead ends          a CONFIG packet of its own
-reset during traffic                       words in flight lost, outputs low,
-                                           traffic resumes at an admitted frame
-word in the first two cycles after reset   ignored
-packet word on stripes 1 to 3              ignored
-=========================================  =========================================
+============================================================  =========================================
+Requests that meet                                            Outcome
+============================================================  =========================================
+WRITE during a frame                                          the register changes at once, the lanes
+                                                              take it at the next frame boundary
+WRITE and READBACK                                            READBACK reports the values written
+                                                              before its header
+BIST_START during a frame                                     the frame is cut, the test runs, the
+                                                              next admitted frame is refined
+BIST_START during a test                                      ignored
+WRITE or READBACK during a test                               accepted as outside a test
+status word and result word on out0                           the result word leaves, the status word
+                                                              waits for the next free cycle
+two status packets queued                                     BIST, then FRAME, then CONFIG
+READBACK while a CONFIG packet waits behind another packet    merged, and the packet reports the
+                                                              values written before the last
+                                                              READBACK's header
+READBACK as the packet ahead ends                             a CONFIG packet of its own
+reset during traffic                                          words in flight lost, outputs low,
+                                                              traffic resumes at an admitted frame
+word in the first two cycles after reset                      ignored
+packet word on stripes 1 to 3                                 ignored
+============================================================  =========================================
