@@ -110,7 +110,13 @@ ci:
 	python3 -m pytest -q tests/test_model.py
 	cd $(SRC) && python3 -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory cases-check
-	$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-signoff ci-layout ci-130
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target ci-signoff ci-layout ci-130 ci-kernel
+
+# The unit built at K = 7 on its case, then the check's selftest
+.PHONY: ci-kernel
+ci-kernel:
+	$(MAKE) --no-print-directory check-kernel-sim
+	$(MAKE) --no-print-directory check-kernel-sim-selftest
 
 # Lane through placement, then its checks, in this order
 .PHONY: ci-flow

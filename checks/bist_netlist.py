@@ -52,36 +52,6 @@ def check_names(top_path, lane_path):
 
 
 # ============================================================================
-# Kernel width of the netlist
-# ============================================================================
-
-def with_kernel_width(top_path, package_path, folder):
-    """A copy of the top netlist whose module dru declares KERNEL_WIDTH.
-
-    The testbench passes its KERNEL_WIDTH to dru, and a netlist keeps no
-    parameter. The copy declares the width that the package gives, which is
-    the width the netlist was built with, and stops a run that asks for
-    another."""
-    with open(package_path) as package:
-        match = re.search(r"localparam\s+int\s+KERNEL_WIDTH\s*=\s*(\d+)\s*;", package.read())
-    if not match:
-        raise simulate.RunError(f"no KERNEL_WIDTH in {package_path}")
-    width = int(match.group(1))
-
-    with open(top_path) as source:
-        text = source.read()
-    header = re.search(r"^module dru\s*\(.*?\);\n", text, re.MULTILINE | re.DOTALL)
-    if not header:
-        raise simulate.RunError(f"no module dru in {top_path}")
-    declaration = (f"  parameter int KERNEL_WIDTH = {width};\n"
-                   f"  initial if (KERNEL_WIDTH != {width}) $fatal(1, \"netlist built with KERNEL_WIDTH {width}\");\n")
-    path = os.path.join(folder, "dru_netlist.v")
-    with open(path, "w") as copy:
-        copy.write(text[:header.end()] + declaration + text[header.end():])
-    return path
-
-
-# ============================================================================
 # Runs
 # ============================================================================
 
@@ -147,7 +117,7 @@ def main():
                  os.path.join(bench, "sram_macro_model.sv"),
                  simulate.cell_models(folder),
                  os.path.join(simulate.CHECKS, "clock_gate_cells.sv"),
-                 with_kernel_width(os.path.abspath(arguments.top_netlist), package, folder),
+                 os.path.abspath(arguments.top_netlist),
                  os.path.abspath(arguments.lane_netlist),
                  os.path.join(simulate.CHECKS, "bist_monitor.sv"),
                  os.path.join(bench, "dru_tb.sv")]

@@ -147,6 +147,35 @@ check-scan-shift-selftest:
 	@echo "SELFTEST PASS: scan_shift rejects the broken chain 1 of every lane"
 
 # ----------------------------------------------------------------------------
+# The unit built at K = 7 through the package's one setting
+# ----------------------------------------------------------------------------
+
+# The RTL with DRU_KERNEL_WIDTH=7 runs the case that the generator writes for
+# a 7-column kernel. The selftest runs the same case on a copy whose top
+# takes 7 while its lanes keep the package's 3, the fault of a top-level
+# width that does not reach the lanes, and must see it fail.
+KERNEL_OUT   = $(CHECK_OUT)/kernel_sim
+KERNEL_CASES = --case workload_k7
+KERNEL_FAULT = $(KERNEL_OUT)/fault_source
+
+.PHONY: check-kernel-sim
+check-kernel-sim:
+	mkdir -p $(KERNEL_OUT)
+	$(CHECK_PY)/kernel_sim.py --source $(SRC) --kernel-width 7 --define $(KERNEL_CASES) \
+	  --out $(KERNEL_OUT)/k7 | tee $(KERNEL_OUT)/k7.log
+
+.PHONY: check-kernel-sim-selftest
+check-kernel-sim-selftest:
+	rm -rf $(KERNEL_FAULT)
+	mkdir -p $(KERNEL_FAULT)
+	cp -r $(SRC)/design.json $(SRC)/rtl $(SRC)/tb $(SRC)/tests $(KERNEL_FAULT)/
+	sed -i 's/^\(  localparam int  *KERNEL_WIDTH = \)dru_pkg::KERNEL_WIDTH;$$/\17;/' $(KERNEL_FAULT)/rtl/top/dru.sv
+	grep -q "^  localparam int  *KERNEL_WIDTH = 7;$$" $(KERNEL_FAULT)/rtl/top/dru.sv
+	$(CHECK_PY)/kernel_sim.py --source $(KERNEL_FAULT) --kernel-width 7 $(KERNEL_CASES) \
+	  --out $(KERNEL_OUT)/fault --expect-fail "expected 0x7298 got 0x7600" | tee $(KERNEL_OUT)/fault.log
+	@echo "SELFTEST PASS: kernel_sim fails the K = 7 case when the lanes keep a 3-column kernel"
+
+# ----------------------------------------------------------------------------
 # Flat timing of the top and the four lanes
 # ----------------------------------------------------------------------------
 

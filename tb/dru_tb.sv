@@ -2,13 +2,7 @@
 // dru_tb.sv : self-checking DRU top-level testbench
 // ============================================================================
 
-module dru_tb #(
-`ifdef DRU_TB_KERNEL_WIDTH
-  parameter int KERNEL_WIDTH = `DRU_TB_KERNEL_WIDTH
-`else
-  parameter int KERNEL_WIDTH = dru_pkg::KERNEL_WIDTH
-`endif
-);
+module dru_tb;
 
   import dru_fault_pkg::plant;
 
@@ -57,9 +51,7 @@ module dru_tb #(
   logic [3:0][14:0] out_data;
   logic [3:0]       out_packet;
 
-  dru #(
-    .KERNEL_WIDTH (KERNEL_WIDTH)
-  ) dut (
+  dru dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),

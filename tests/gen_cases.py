@@ -648,7 +648,7 @@ CASES = {
 }
 
 # Cases for a unit built with another kernel width than the package's. The
-# bench elaborates dru with DRU_TB_KERNEL_WIDTH for them.
+# unit is built for them with the define DRU_KERNEL_WIDTH (checks/kernel_sim.py).
 KERNEL_WIDTHS = {
     "workload_k7": 7,
 }

@@ -4,8 +4,14 @@
 
 package dru_pkg;
 
-  // Kernel width, odd, 3 to 7
+  // Kernel width, odd, 3 to 7. This is the one setting of the unit and its
+  // lanes. The define DRU_KERNEL_WIDTH builds another width, for example 7
+  // for the simulation of the K = 7 cases; the delivered unit is built at 3.
+`ifdef DRU_KERNEL_WIDTH
+  localparam int KERNEL_WIDTH = `DRU_KERNEL_WIDTH;
+`else
   localparam int KERNEL_WIDTH = 3;
+`endif
 
   // Stripe geometry
   localparam int OWN_COLUMNS = 480;

@@ -2,9 +2,7 @@
 // dru.sv : disparity refinement unit top level
 // ============================================================================
 
-module dru #(
-  parameter int KERNEL_WIDTH = dru_pkg::KERNEL_WIDTH
-) (
+module dru (
   // Clock, reset and scan
   input  logic        clk,
   input  logic        rst_n,
@@ -66,7 +64,9 @@ module dru #(
   // Stripe geometry
   // ==========================================================================
 
-  localparam int         HALF_KERNEL = (KERNEL_WIDTH - 1) / 2;
+  // The kernel width of the unit and of its lanes: the package's one setting
+  localparam int         KERNEL_WIDTH = dru_pkg::KERNEL_WIDTH;
+  localparam int         HALF_KERNEL  = (KERNEL_WIDTH - 1) / 2;
   localparam logic [8:0] WIDTH_EDGE0 = 9'(480 + HALF_KERNEL);
   localparam logic [8:0] WIDTH_INNER = 9'(495 + 2 * HALF_KERNEL);
   localparam logic [8:0] WIDTH_EDGE3 = 9'(495 + HALF_KERNEL);
@@ -255,9 +255,7 @@ module dru #(
   logic [3:0]       res_valid;
   logic [3:0][14:0] res_data;
 
-  dru_lane #(
-    .KERNEL_WIDTH (KERNEL_WIDTH)
-  ) u_lane0 (
+  dru_lane u_lane0 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
@@ -290,9 +288,7 @@ module dru #(
     .bist_fail            (lane_fail[0])
   );
 
-  dru_lane #(
-    .KERNEL_WIDTH (KERNEL_WIDTH)
-  ) u_lane1 (
+  dru_lane u_lane1 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
@@ -325,9 +321,7 @@ module dru #(
     .bist_fail            (lane_fail[1])
   );
 
-  dru_lane #(
-    .KERNEL_WIDTH (KERNEL_WIDTH)
-  ) u_lane2 (
+  dru_lane u_lane2 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
@@ -360,9 +354,7 @@ module dru #(
     .bist_fail            (lane_fail[2])
   );
 
-  dru_lane #(
-    .KERNEL_WIDTH (KERNEL_WIDTH)
-  ) u_lane3 (
+  dru_lane u_lane3 (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
     .test_mode            (test_mode),
