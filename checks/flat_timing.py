@@ -31,10 +31,15 @@ COLUMNS = (
     ("into_hold",   "in hold"),
     ("out_setup",   "out setup"),
     ("out_hold",    "out hold"),
-    ("bist_setup",  "BIST setup"),
-    ("bist_hold",   "BIST hold"),
+    ("bist_setup",  "BIST in st"),
+    ("bist_hold",   "BIST in hd"),
+    ("bist_pin_setup",  "BIST pin st"),
+    ("bist_pin_hold",   "BIST pin hd"),
+    ("bist_gate_setup", "BIST gate st"),
+    ("bist_gate_hold",  "BIST gate hd"),
 )
-SLACKS = ("setup_wns", "hold_wns", "cross_setup", "cross_hold", "bist_setup", "bist_hold")
+SLACKS = ("setup_wns", "hold_wns", "cross_setup", "cross_hold", "bist_setup", "bist_hold",
+          "bist_pin_setup", "bist_pin_hold", "bist_gate_setup", "bist_gate_hold")
 
 
 class CheckError(Exception):
@@ -507,8 +512,16 @@ def parse_reports(session):
     }
     figures["cross_setup"], figures["cross_setup_paths"] = path_slacks(session, "cross_setup.rpt")
     figures["cross_hold"],  figures["cross_hold_paths"]  = path_slacks(session, "cross_hold.rpt")
-    for name in ("into_setup", "into_hold", "out_setup", "out_hold", "bist_setup", "bist_hold"):
+    for name in ("into_setup", "into_hold", "out_setup", "out_hold", "bist_setup", "bist_hold",
+                 "bist_pin_setup", "bist_pin_hold"):
         figures[name], figures[name + "_paths"] = path_slacks(session, name + ".rpt")
+    # The memory clock gates are closed in shift, which the session checks
+    # before it leaves out the last hop of the BIST group
+    for name in ("bist_gate_setup", "bist_gate_hold"):
+        if session["mode"] == "shift":
+            figures[name], figures[name + "_paths"] = None, 0
+        else:
+            figures[name], figures[name + "_paths"] = path_slacks(session, name + ".rpt")
     figures["arrivals"] = re.findall(r"^clock arrival (.*)$", summary, re.MULTILINE)
     if len(figures["arrivals"]) != 3:
         raise CheckError(f"{session['mode']} {session['corner']}: clock arrival lines missing")
@@ -563,7 +576,8 @@ def table(results):
     lines  = [header, "-" * len(header)]
     for figures in results:
         lines.append(f"{figures['mode']:<6} {figures['corner']:<6}"
-                     + "".join(f" {figures[key]:>12.3f}" for key, _ in COLUMNS))
+                     + "".join(f" {'-':>12}" if figures[key] is None else f" {figures[key]:>12.3f}"
+                               for key, _ in COLUMNS))
     return lines
 
 
@@ -643,7 +657,7 @@ def run(args):
                             f"capacitance and fanout violators, {figures['boundary_violators']} of them "
                             f"on nets across the lane pins")
         for key in SLACKS:
-            if figures[key] < 0:
+            if figures[key] is not None and figures[key] < 0:
                 title = dict(COLUMNS)[key]
                 failures.append(f"ERROR: {figures['mode']} {figures['corner']} {title} {figures[key]:.3f} ns")
     write_summary(args, ordered, failures)

@@ -69,12 +69,16 @@ if {$::env(FLAT_SPEF) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# BIST enable across the lane boundary
+# BIST enable path
 # ----------------------------------------------------------------------------
 
-# Each lane selects its macros' functional or BIST pins at its own enable
-# register, so the mode is set on that register's output. The controller's
-# enable register and the transfer into the lanes stay timed.
+# No constant is set on a BIST enable register or net in any mode: the
+# controller's enable register, each lane's enable register and its collars'
+# pin register toggle at every BIST_START and at the end of each test. The
+# BIST group times the three hops of that path: the controller's register
+# into each lane's enable register, that register into the collars' pin
+# register (one per lane, since synthesis merges the five collars' copies),
+# and the pin register into the enables of the lane's memory clock gates.
 if {[llength $lane_registers] != [llength $lanes]} {
   error "bist_enable reaches [llength $lane_registers] registers in [llength $lanes] lanes"
 }
@@ -83,16 +87,57 @@ if {[llength $lane_enables] != [llength $lanes]} {
   error "[llength $lane_enables] Q pins on the lanes' [llength $lanes] enable registers"
 }
 
-set bist_value [dict get {func 0 bist 1 shift X} $mode]
-set bist_note  "bist_enable: no case analysis in mode $mode"
-if {$bist_value ne "X"} {
-  set_case_analysis $bist_value $lane_enables
-  set values [lsort -unique [lmap pin $lane_enables {sta::pin_sim_logic_value $pin}]]
-  if {$values ne $bist_value} {
-    error "bist_enable is $values at the lane enable registers, expected $bist_value"
+set pin_registers {}
+foreach pin [get_fanout -from $lane_enables -flat -endpoints_only] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend pin_registers $pin
   }
-  set bist_note "bist_enable: $bist_value at [llength $lane_enables] lane enable registers"
 }
+if {[llength $pin_registers] != [llength $lanes]} {
+  error "the lanes' enable registers reach [llength $pin_registers] D pins, expected one collar pin register in each of [llength $lanes] lanes"
+}
+set pin_outputs [get_pins -of_objects [get_cells -of_objects $pin_registers] -filter "lib_pin_name == Q"]
+if {[llength $pin_outputs] != [llength $lanes]} {
+  error "[llength $pin_outputs] Q pins on the lanes' [llength $lanes] collar pin registers"
+}
+
+set gate_enables {}
+foreach pin [get_fanout -from $pin_outputs -flat -endpoints_only] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match "sg13g2_*lgcp*" [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "GATE"} {
+    lappend gate_enables $pin
+  }
+}
+
+# In shift the memory clock gates are closed: test_mode makes their enables
+# constant, so the last hop has no path there. That is checked, not assumed.
+if {$mode eq "shift"} {
+  if {[llength $gate_enables]} {
+    error "the collar pin registers reach [llength $gate_enables] clock gate enables in mode shift"
+  }
+  set closed {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match "u_lane*/u_gate_*" [get_full_name $cell]]
+        && [string match "sg13g2_*lgcp*" [get_property $cell ref_name]]} {
+      lappend closed {*}[get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    }
+  }
+  if {[llength $closed] < [llength $lanes]} {
+    error "[llength $closed] memory clock gate enables found in [llength $lanes] lanes in mode shift"
+  }
+  set values [lsort -unique [lmap pin $closed {sta::pin_sim_logic_value $pin}]]
+  if {[llength $values] != 1 || $values ni {0 1}} {
+    error "the memory clock gate enables are '$values' in mode shift, expected one constant"
+  }
+  set gate_note ", not into the [llength $closed] memory clock gate enables, constant $values with the gates closed"
+} else {
+  if {[llength $gate_enables] < [llength $lanes]} {
+    error "the collar pin registers reach [llength $gate_enables] clock gate enables in [llength $lanes] lanes"
+  }
+  set gate_note " and [llength $gate_enables] memory clock gate enables"
+}
+
+set bist_note "bist_enable: no case analysis in mode $mode, timed into [llength $lane_registers] lane enable registers, [llength $pin_registers] collar pin registers$gate_note"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -116,9 +161,19 @@ report_tns -min -digits 3                   >> $reports/summary.rpt
 report_checks -path_delay max {*}$format     > $reports/setup.rpt
 report_checks -path_delay min {*}$format     > $reports/hold.rpt
 
-# The controller's enable into each lane's enable register
+# The BIST group, hop by hop: the controller's enable into each lane's enable
+# register, that register into the collars' pin register, and the pin
+# register into the memory clock gates' enables
 report_checks -path_delay max -to $lane_registers {*}$format > $reports/bist_setup.rpt
 report_checks -path_delay min -to $lane_registers {*}$format > $reports/bist_hold.rpt
+report_checks -path_delay max -to $pin_registers {*}$format  > $reports/bist_pin_setup.rpt
+report_checks -path_delay min -to $pin_registers {*}$format  > $reports/bist_pin_hold.rpt
+if {[llength $gate_enables]} {
+  report_checks -path_delay max -through $pin_outputs -to $gate_enables {*}$format \
+    > $reports/bist_gate_setup.rpt
+  report_checks -path_delay min -through $pin_outputs -to $gate_enables {*}$format \
+    > $reports/bist_gate_hold.rpt
+}
 
 report_checks -path_delay max -through $boundary -group_path_count 10 {*}$format \
   > $reports/cross_setup.rpt

@@ -27,9 +27,11 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# BIST on: each lane selects its macros' BIST pins at its own enable
-# register, in the lane's constraints and in the flat timing check. The
-# controller's enable register and its transfer into the lanes are timed
+# BIST on while the controller runs a test. No constant is set on a BIST
+# enable register or net, since each of them toggles at every BIST_START and
+# at the end of each test: the controller's enable register, its transfer into
+# the lanes and, in the lanes' constraints, the lanes' own paths to the
+# collars' pin register and on to the memory clock gates' enables are timed
 # like any other path.
 
 # ----------------------------------------------------------------------------

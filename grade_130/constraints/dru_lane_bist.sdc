@@ -29,11 +29,15 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# BIST on: the macros run on their BIST pins. The selection is set at the
-# lane's own enable register, so that the transfer from the port into it is
-# timed like any other input.
-set enable_register [get_fanout -from [get_ports bist_enable] -flat -only_cells -endpoints_only]
-set_case_analysis 1 [get_pins -of_objects $enable_register -filter "lib_pin_name == Q"]
+# BIST on while the controller runs a test. No constant is set on a BIST
+# enable register or net: the controller's enable register, the lane's own
+# enable register and the collars' pin register all toggle at every BIST_START
+# and at the end of each test, and case analysis does not pass a register. The
+# transfer from the bist_enable port into the lane's enable register, the hop
+# into the collars' pin register and the paths from that register to the
+# enables of the memory clock gates are timed like any other path. A_BIST_EN of
+# the macros has no timing check in their Liberty. func and bist time the same
+# paths in the lane.
 
 # ----------------------------------------------------------------------------
 # Port environment
