@@ -10,6 +10,7 @@ dru,exceptions,12
 dru,hold_slack_ns,0.02765
 dru,max_delays_ns,48.474
 dru,period_ns,8.474
+dru,power_mw,309.484
 dru,setup_slack_ns,0.349005
 dru,synth_cells,3440
 dru,timed_endpoints,7359
@@ -37,10 +38,11 @@ dru_lane,cell_area_um2,438678
 dru_lane,core_area_um2,2.27367e+06
 dru_lane,die_area_um2,2.29367e+06
 dru_lane,excepted_endpoints,0
-dru_lane,exceptions,8
+dru_lane,exceptions,6
 dru_lane,hold_slack_ns,0.057719
 dru_lane,period_ns,8.474
+dru_lane,power_mw,74.1991
 dru_lane,setup_slack_ns,0.244368
 dru_lane,synth_cells,21316
-dru_lane,timed_endpoints,29338
+dru_lane,timed_endpoints,29342
 dru_lane,wire_length_um,1.52354e+06

@@ -408,7 +408,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
 set_case_analysis 0 [get_ports {scan_en}]
 set_case_analysis 0 [get_ports {test_mode}]
-set_case_analysis 0 [get_pins {bist_enable_q$_DFF_PN0_/Q}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 ###############################################################################
