@@ -312,12 +312,17 @@ the macro clocks arrived at 1.013 to 1.121 ns against a register tree mean of
 4. Test Mode and Reset
 ======================
 
-The func and bist modes have the same pin settings. The unit enters bist when
-it accepts a BIST_START and returns to func at the end of the test. They are
-timed as separate modes because the macros' functional pins are timed in one
-and their BIST pins in the other, by case analysis on each lane's own enable
-register. The transfer from the controller's enable register into the lanes
-is timed in both. The behaviour in each mode is listed below.
+The func and bist modes have the same pin settings and the same constraints.
+The unit enters bist when it accepts a BIST_START and returns to func at the
+end of the test. No constant is set on a BIST enable register or net, since
+the controller's enable register, each lane's enable register and the
+collars' pin register toggle at every BIST_START and at the end of each test.
+Both modes therefore time the same paths at 8.474 ns, the whole enable path
+among them: the controller's register into each lane's enable register, that
+register into the collars' pin register, and the pin register into the
+memory clock gates' enables. The macros' Liberty has no timing check on
+A_BIST_EN, so the checks of the functional and of the BIST pins are timed in
+both modes. The behaviour in each mode is listed below.
 
 =====================  =======================  =======================  ======================
 Item                   func                     bist                     shift
@@ -335,8 +340,8 @@ reset release          reset_sync (two edges)   as in func               none, r
 memory clocks          gate open for each       gate open while          gates closed
                        functional access        A_BIST_EN is high
 macro pins in use      functional               A_BIST\_                 none
-enable register        0                        1                        not used
-(timing case)
+enable registers       no constant, timed       no constant, timed       no constant; the gates'
+(timing)                                                                  enables are constant
 =====================  =======================  =======================  ======================
 
 test_mode acts only on the reset bypass of reset_sync and of each lane's

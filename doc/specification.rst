@@ -32,9 +32,12 @@ partition  dru_lane  u_lane0 to u_lane3   17,000             5
 top        dru       one                  3,100 (own)        none
 =========  ========  ===================  =================  ==========
 
-The kernel width (parameter KERNEL_WIDTH, written K, odd, 3 to 7) sets the
-number of column histograms held in flops and the depth of the kernel adder
-tree. H is (K-1)/2. Five columns were planned. The trial synthesis of the
+The kernel width (KERNEL_WIDTH of the package dru_pkg, written K, odd, 3 to
+7) sets the number of column histograms held in flops and the depth of the
+kernel adder tree. H is (K-1)/2. It is the one setting of the unit and its
+four lanes: dru reads it as a local parameter and instantiates the lanes
+without a parameter, and the define DRU_KERNEL_WIDTH sets it for another
+build. Five columns were planned. The trial synthesis of the
 lane, listed below, came nearest the planned 17,000 cells at K = 3, so the
 unit is built with K = 3. The pixel rate does not depend on K.
 
@@ -153,20 +156,25 @@ stage inside each lane (reset_retime), so that its release meets recovery and
 removal across the die. While test_mode is high both stages are bypassed and
 rst_n drives the resets directly.
 
-The three timing modes are listed below. The controller's enable register
-toggles at every BIST_START and at the end of each test, so its transfer
-into the lanes' enable registers is timed in func and bist like any other
-path. The mode is set on the lanes' own enable registers, which select the
-macros' functional or BIST pins.
+The three timing modes are listed below. No constant is set on a BIST
+enable register or net: the controller's enable register, each lane's enable
+register and the collars' pin register toggle at every BIST_START and at the
+end of each test. func and bist therefore have the same case analysis and
+time the same paths, the whole BIST enable path among them: the controller's
+register into each lane's enable register, that register into the collars'
+pin register, and the pin register into the memory clock gates' enables, at
+8.474 ns. The macros' Liberty has no timing check on A_BIST_EN, so the
+checks of their functional and their BIST pins are both timed in both modes.
 
 ======  ========  ======================================  =======================
 Mode    Period    Case analysis                           Paths timed
 ======  ========  ======================================  =======================
-func    8.474 ns  scan_en 0, test_mode 0, each lane's     pixel pipeline,
-                  BIST enable register output 0           configuration, status
-bist    8.474 ns  scan_en 0, test_mode 0, each lane's     BIST controller, BIST
-                  BIST enable register output 1           ports, read data to
-                                                          the comparators
+func    8.474 ns  scan_en 0, test_mode 0                  every path: pixel
+                                                          pipeline,
+                                                          configuration, status,
+                                                          BIST controller, BIST
+                                                          enable path and ports
+bist    8.474 ns  scan_en 0, test_mode 0                  as func
 shift   40 ns     scan_en 1, test_mode 1                  scan chains, memory
                                                           clock gates closed
 ======  ========  ======================================  =======================
@@ -534,13 +542,18 @@ own scripts cover what the sign-off command does not, as listed below.
 Key             Check
 ==============  ==============================================================
 flat_timing     both levels' netlists and parasitics in one STA session, every
-                mode at the slow and fast corners, with the BIST enable
-                transfer into the lanes as a group of its own; fails on a
+                mode at the slow and fast corners, with the BIST enable path
+                as a group of its own (into each lane's enable register, into
+                the collars' pin register, into the memory clock gates'
+                enables, the last not in shift, where the gates' enables are
+                constant); fails on a
                 negative slack and on any slew, capacitance or fanout
                 violator, the nets across the lane pins included
 bist_netlist    the BIST run on the assembled final netlists, within 6,000
-                cycles, one result per macro; the copy of the top netlist
-                declares the built KERNEL_WIDTH, which the testbench passes
+                cycles, one result per macro
+kernel_sim      the RTL built at K = 7 through DRU_KERNEL_WIDTH runs the
+                workload_k7 case to BENCH PASS with a latency of 16 cycles;
+                its selftest fails a copy whose top takes 7 and lanes 3
 bist_isolation  no BIST cell on any functional memory pin's path
 scan_shift      a shift simulation through all 20 chains
 reset_x         a four-state Icarus run in which no control output is unknown
@@ -562,9 +575,10 @@ its commit and in the record of the run that follows it. Two changes were
 made. The lane's stripe width and first own column registers load their
 ports in reset too, because the lane-alone bench found a frame start in the
 first cycle after the lane's retimed reset (commit a68f44d, from Run 17 on).
-The unit passes its KERNEL_WIDTH to the four lanes, which took the package's
-width before, because the bench case workload_k7 failed with the unit built
-at K = 7 (Run 20). At K = 3 the netlists do not change.
+The unit and its lanes read the kernel width from the package's one setting
+(section 1), because the bench case workload_k7 failed with the unit built at
+K = 7: the lanes summed a 3-column kernel. At K = 3 the synthesized netlists
+do not change.
 
 12. ECO 1: Bin-Center Count
 ===========================

@@ -137,9 +137,15 @@ workload_k7                                 the workload case for a unit of
 ==============  ==========================  ==================================
 
 The workload_k7 case is written at K = 7 whatever width the generator is given.
-Its run is an extra bench of the unit's sign-off configuration, which defines
-DRU_TB_KERNEL_WIDTH=7, so that the testbench builds dru with that width. The
-coverage and mutant checks run it. Every other case is run at the built width.
+It is run by the project's own check kernel_sim (make check-kernel-sim, part
+of make ci), which builds the RTL in Verilator with DRU_KERNEL_WIDTH=7, so
+that the unit and its lanes both take that width from the package. The check
+passes only on BENCH PASS with a latency of 16 cycles. Its selftest runs the
+case on a copy whose top takes 7 while the lanes keep 3, and passes only when
+the bench fails with the mismatch of that fault (cycle 159, stripe 0, expected
+0x7298 got 0x7600). Sign-off's bench, coverage and mutant checks do not run
+the case, since sign-off builds every bench without the bench's defines.
+Every other case is run at the built width.
 
 The fault plusargs select memory m of lane k (m = 0 to 3 for hist0 to hist3,
 4 for the row store) and force one bit of its read data to the given value.
