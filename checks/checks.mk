@@ -225,6 +225,7 @@ check-flat-timing: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
 FLAT_SELFTEST = $(FLAT_OUT)/selftest
 FLAT_CUT_SDC  = $(FLAT_SELFTEST)/dru_func_cut.sdc
 FLAT_CAP_SDC  = $(FLAT_SELFTEST)/dru_func_capacitance.sdc
+FLAT_CONST_SDC = $(FLAT_SELFTEST)/dru_func_enable_constant.sdc
 
 .PHONY: check-flat-timing-selftest
 check-flat-timing-selftest: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
@@ -252,7 +253,13 @@ check-flat-timing-selftest: $(filter $(CHECK_OUT)/%,$(FLAT_TOP_NETLIST))
 	grep "capacitance and fanout violators" $(FLAT_SELFTEST)/capacitance.log
 	grep -q "^ERROR: func slow [0-9]* slew, capacitance and fanout violators, [1-9][0-9]* of them on nets across the lane pins$$" \
 	  $(FLAT_SELFTEST)/capacitance.log
-	@echo "SELFTEST PASS: flat_timing stops on a missing SPEF, fails the cut period by exactly 4 ns and fails boundary drivers over a capacitance limit"
+	{ cat $(SRC)/constraints/dru_func.sdc; echo "set_case_analysis 0 [get_pins u_lane*/bist_enable_q*/Q]"; } \
+	  > $(FLAT_CONST_SDC)
+	$(FLAT_RUN) --modes func --corners slow --sdc func=$(FLAT_CONST_SDC) --out $(FLAT_SELFTEST)/constant \
+	  > $(FLAT_SELFTEST)/constant.log 2>&1; test $$? -eq 2
+	grep -q "^Error: .*the lanes' enable registers reach 0 D pins" $(FLAT_SELFTEST)/constant/func_slow/session.log
+	grep -q "^FAIL flat_timing: 1 of 1 sessions failed$$" $(FLAT_SELFTEST)/constant.log
+	@echo "SELFTEST PASS: flat_timing stops on a missing SPEF, fails the cut period by exactly 4 ns, fails boundary drivers over a capacitance limit and stops when a constant on the lanes' enable registers leaves the BIST hop into the pin register untimed"
 
 # ----------------------------------------------------------------------------
 # Worst slack of each port group from sign-off's own constraints and SPEF
