@@ -251,12 +251,8 @@ early_frame  the reference frame, a reset, and the frame again from the second
 on each, the lane bench included at the lane's level. The draws of this
 revision, with the SRAM model's pin checks, the lane bench and the cases of
 section 2, give the results below. Without the lane bench, which does not
-count at a release, the lane's control draw catches 17 of 20. The testbench
-passes its KERNEL_WIDTH to dru, and dru passes it to the lanes, while the
-mutated design keeps no parameter, so sign-off's mutant check cannot build
-the bench on these sources. The figures below are from Run 21, on a copy
-of the sources without the two overrides, which at K = 3 elaborate the same
-design.
+count at a release, the lane's control draw catches 17 of 20. The figures
+below are from Run 22.
 
 =====  ==================  ==================  =========
 Level  Caught, all         Caught, control     Survivors

@@ -135,6 +135,11 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 21     top    GDS, extracted      +0.391    0.00      +0.002    0         0      9,279,027   Run 21
 21     top    sign-off, no DRC    +0.349    0.00      +0.028    --        --     --          Run 21
 21     unit   flat timing         +0.510    0.00      +0.051    --        --     --          Run 21
+22     lane   GDS, extracted      +0.036    0.00      +0.053    0         0      1,189,190   Run 22
+22     lane   sign-off            +0.244    0.00      +0.058    --        0      --          Run 22
+22     top    GDS, extracted      +0.391    0.00      +0.002    0         0      9,279,027   Run 22
+22     top    sign-off, no DRC    +0.349    0.00      +0.028    --        --     --          Run 22
+22     unit   flat timing         +0.510    0.00      +0.051    --        --     --          Run 22
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -159,7 +164,11 @@ repair kept setup margin, and 20c that unit with the margin. Its rows
 without a letter are its last lane and unit. Run 21 is the rebuild from a
 clean clone: 21a at Run 20's commit, whose lane missed by 0.019 ns, and 21
 the lane routed again from 21a's global route with the repair stage's fix,
-and the unit on it. The lane's placed utilization was 52.9% in Run 02 and
+and the unit on it. Run 22 is the rebuild from a clean clone with one
+kernel width setting and the BIST enable path timed. Its databases of both
+levels equal Run 21's from placement to the final database, so only its
+final rows are listed; its unit's DRC had not ended when the record was
+written, and the same DRC of Run 21's unit GDS, equal in geometry, passed. The lane's placed utilization was 52.9% in Run 02 and
 53.1% with scan in Run 04. The DRC column counts the detailed router's
 markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at

@@ -14,23 +14,31 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status: corrections to release 1.1, not signed off
+## Status: corrections to release 1.1, signed off but for the rebuild's unit DRC
 
-Release 1.1 is the last release. The main branch holds release 1.1 with
-three corrections. Both levels were laid out again for them in Run 20
-(runs/20_corrections.rst) and rebuilt from a clean clone in Run 21
-(runs/21_clean_rebuild.rst). A second `make signoff` from a clean clone
-built the same netlists and DEF files of both levels. The unit is not signed
-off, and no release has been made from it.
+Release 1.1 is the last release. The main branch holds release 1.1 with the
+corrections below. Both levels were laid out for them in Run 20
+(runs/20_corrections.rst) and rebuilt from clean clones in Run 21
+(runs/21_clean_rebuild.rst) and Run 22 (runs/22_signoff.rst). In Run 22,
+`make signoff` from a clean clone gave SIGNOFF PASS on the lane. The unit's
+sign-off passed every check that had ended when this revision was committed,
+all but the DRC, whose latch-up decks were still running after four hours,
+and `make unit-checks` passed on the rebuilt unit. Run 22's netlists and DEF
+files of both levels equal Run 21's byte for byte, and their GDS files equal
+Run 21's in geometry (strmcmp). The same DRC on Run 21's unit GDS passed in
+4 h 35 min. No single `make signoff` has yet given SIGNOFF PASS at both
+levels, and no release has been made from the corrections.
 
-* The unit passes its KERNEL_WIDTH to the four lanes. Before, every lane
-  summed a 3-column kernel whatever width the unit was built with. The
-  bench case workload_k7 runs the unit at K = 7 (DRU Specification,
-  section 11). At K = 3, the built width, the netlists do not change.
-* The transfer from the BIST controller's enable register into each lane's
-  enable register is timed in func and bist. The mode is set on the lanes'
-  own enable registers (specification, section 3), and the flat timing
-  check names the transfer as its BIST group.
+* The kernel width is one setting, dru_pkg::KERNEL_WIDTH, which the unit and
+  its four lanes both read (specification, section 1). dru instantiates the
+  lanes without a parameter, and the testbench overrides none. The define
+  DRU_KERNEL_WIDTH builds another width: the own check kernel_sim builds the
+  RTL at K = 7 and runs the workload_k7 case in CI.
+* No constant is set on a BIST enable register in any mode. The whole enable
+  path, from the BIST controller's enable register through each lane's
+  enable register and its collars' pin register to the memory clock gates'
+  enables, is timed at 8.474 ns in func and bist (specification, section 3),
+  and the flat timing check reports each hop in its BIST group.
 * The lane's result outputs are budgeted with the 0.3 pF that the strip gives
   them, so the lane's repair sizes their drivers (specification, section 9).
   The flat timing check fails on any slew, capacitance or fanout violator and
@@ -53,14 +61,14 @@ commit. Release 1.1's figures are in runs/18_release_1_1.rst.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and what Run 21 measured are listed below. Sign-off figures are
-from `signoff run` on each level, the unit's without its DRC, and flow
-figures from the flow's own reports.
+The targets and what Run 22 measured are listed below. Sign-off figures are
+from `signoff run` on each level and flow figures from the flow's own
+reports.
 
-| Target | Limit | Measured, Run 21 |
+| Target | Limit | Measured, Run 22 |
 |---|---|---|
 | Throughput | at least 207.4 Mpixel/s | 227.8 Mpixel/s (bench, workload) |
-| Latency | at most 16 cycles | 14 cycles (bench, every run); 16 cycles at K = 7 (workload_k7) |
+| Latency | at most 16 cycles | 14 cycles (bench, every run); 16 cycles at K = 7 (kernel_sim, workload_k7) |
 | BIST length | at most 6,000 cycles | exactly 5,170 cycles |
 | BIST result per macro | 20 results | 20, single fault and all-macro fault found |
 | Lane cells, first synthesis | 17,000 planned (KERNEL_WIDTH 3 to 7) | 21,316 at K = 3 |
@@ -71,63 +79,48 @@ figures from the flow's own reports.
 | Lane hold slack, sign-off | at least 0 | +0.146 ns (slow), +0.096 ns (typical), +0.058 ns (fast) |
 | Lane slew, capacitance, fanout, clock slew | within Liberty and 150 ps | no violation, clock slew 42.4 ps, result outputs at 0.3 pF |
 | Lane DRC (main rules) and LVS | clean | clean |
-| Lane static IR drop | 1.5% | 0.082% (VDD), 0.078% (VSS) at 74.20 mW, measured only on a copy without the two parameter overrides (below) |
+| Lane static IR drop | 1.5% | 0.082% (VDD), 0.078% (VSS) at 74.2 mW |
 | Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.349 ns (slow), hold +0.221 ns (slow), +0.105 ns (typical), +0.028 ns (fast) |
 | Unit clock slew | 150 ps | 104.1 ps |
-| Unit static IR drop, fed at the strap ends | 1.5% | 0.603% (VDD), 0.565% (VSS) at 309.5 mW, measured only on a copy without the two parameter overrides (below) |
-| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not run to its end on the final unit (below) |
-| Flat timing, both levels, every mode | slack at least 0 | setup +0.510 ns (slow), hold +0.056 ns (slow), +0.051 ns (fast); BIST enable transfer +4.285 ns setup, +0.410 ns hold (fast); into the lanes +0.549 / +0.213 ns, out of the lanes +0.608 / +0.053 ns (setup at slow, hold at fast) |
+| Unit static IR drop, fed at the strap ends | 1.5% | 0.603% (VDD), 0.565% (VSS) at 309.5 mW |
+| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC clean on Run 21's unit GDS, whose geometry Run 22's equals; Run 22's own DRC had not ended |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.510 ns (slow), hold +0.056 ns (slow), +0.051 ns (fast); BIST enable path (setup at slow, hold at fast): into the lanes' enable registers +4.285 / +0.410 ns, into the collars' pin registers +7.434 / +0.169 ns, into the memory clock gates' enables +5.218 / +0.905 ns; into the lanes +0.549 / +0.213 ns, out of the lanes +0.608 / +0.053 ns |
 | Lane utilization | 52% | 52.3% routed |
 | Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 |
 | Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 |
 | Channels between lanes | at most 40 um | 40 um |
 | Scan chains | 4 per level within 10% | lane 4 x 779, top 4 x 196; all 20 shifted on the final netlists |
-| Mutants caught, top | 85% and 70% | 100% and 100%, measured only on a copy without the two parameter overrides |
-| Mutants caught, lane | 85% and 70% | 100% and 95% (85% by the unit's bench alone), on the same copy |
+| Mutants caught, top | 85% and 70% | 100% and 100% |
+| Mutants caught, lane | 85% and 70% | 100% and 95% (85% by the unit's bench alone) |
 | Coverage, lane | 90% lines and branches | 100% and 99.4% |
 | Coverage, top | 90% lines and branches | 99.2% and 97.4% |
 
 The exit criteria of the requirements are listed below with the check that
-shows each, on the databases of Run 21.
+shows each, on the databases of Run 22.
 
-| Exit criterion | Shown by | Result, Run 21 |
+| Exit criterion | Shown by | Result, Run 22 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.510 ns, hold +0.051 ns; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.200 pF) |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.510 ns, hold +0.051 ns, each hop of the BIST enable path included; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.200 pF) |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
 | Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 4 x 196 |
 | Hand-off views built and checked | `make handoff`, `make handoff-check` | PASS: pin order of both levels, the lane LEF against the unit flow's abstract, LEF against netlist and GDS labels, Liberty per corner, each SDC read back |
 
-What stands open:
-
-* The locked testbench passes KERNEL_WIDTH to dru, and dru passes it to each
-  lane. A netlist and the mutated design keep no parameter, so sign-off cannot
-  build the bench for gatesim, mutants, power and IR drop at either level,
-  and its design check rejects both overrides. These stand in
-  signoff/pending. The same checks were run on a copy of the sources without
-  the two overrides, which at K = 3 elaborate the same design, on the same
-  netlists and databases, and passed (Run 21). The netlist BIST check
-  declares the built width on its copy of the top netlist.
-* The unit's DRC with the main and extra rules takes about 5 hours and was
-  not run to its end on Run 21's unit. Its decks other than the latch-up
-  rules ended with no violation, but the check as a whole did not end, so
-  it has no result. The unit of Run 21a, built by the same top-level flow
-  on a lane that differs in three resized drivers, passed the whole DRC in
-  3 h 53 min. Apart from the rows in
-  signoff/pending, the lane's and the unit's sign-off runs passed every
-  check that they ran once the hand-off views and runs/signoff.csv held
-  Run 21's figures.
+What stands open: the unit's DRC within Run 22's `make signoff` had not
+ended when this revision was committed, so the clean rebuild has not yet
+given SIGNOFF PASS at the unit as one run. A whole `make signoff` takes
+about six hours, of which the unit's DRC takes four and a half.
+`signoff run --release` has been run on Run 22's lane (SIGNOFF PASS) and not
+on its unit, and no release has been made from the corrections. The 130 MHz
+grade waits for them (below).
 
 Known weaknesses, none of which a check fails: synthesis merges the BIST
 collars' pin registers into one set per lane, which the specification's text
 on the collars does not describe; one mutant of the lane (lane_input.sv:437)
-survives the unit's bench, traced in the test plan, section 4; the paths out
-of each lane's BIST enable register (A_BIST_EN and the memory clock gates'
-enables) are timed in shift alone, since func and bist hold that register
-constant, and the guard cycles around A_BIST_EN edges (DRU BIST and Scan
-Note) cover them; and the GDS files differ from build to build in their time
-stamps, so a rebuilt GDS is compared with a released one by strmcmp, not by
-its checksum.
+survives the unit's bench, traced in the test plan, section 4; the only case
+run at K = 7 is workload_k7, so the other cases run at the built width alone;
+and the GDS files differ from build to build in their time stamps, so a
+rebuilt GDS is compared with a released one by strmcmp, not by its checksum.
 
 ## The 130 MHz grade (release 2.0, in progress)
 
@@ -174,8 +167,10 @@ The test command, which CI runs through .ci/run, is:
 It runs the model tests on the sources and on ECO 1's patched copy, checks
 that the committed test cases are what the generator writes, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (the
-unit's on the patched copy, with the workload_k7 case as an extra bench),
-takes the lane through global placement with its placement,
+unit's on the patched copy), builds the RTL at K = 7 and runs the
+workload_k7 case on it with the selftest of that check
+(`make check-kernel-sim check-kernel-sim-selftest`), takes the lane through
+global placement with its placement,
 floorplan and supply checks, places the top with the lane's early views, and
 runs `signoff run --early` on both placed databases, and the BIST isolation
 and reset checks with their selftests. For the 130 MHz grade it runs the
@@ -195,11 +190,12 @@ hand-off views of the unit and the lane into build/handoff and
 views: the lane first, whose sign-off then runs beside the unit's stages,
 then the unit's sign-off (signoff/dru.toml) and `make unit-checks`, which runs
 the floorplan, IR feed point, netlist, hand-off and flat timing checks. In
-Run 21a, on 8 threads, the lane took 29 minutes to GDS and its views, its
-sign-off 9 minutes, the unit 17 minutes to GDS, and the unit's sign-off
-without DRC 9 minutes. The unit's DRC took 3 h 53 min in Run 21a, nearly all
-of it in the extra rules' latch-up part (LU.c and LU.c1), which runs flat on
-one thread.
+Run 22, on 8 threads and with a unit DRC and make ci beside it, the lane
+took 38 minutes to GDS and its views, its sign-off 11 minutes, the unit 14
+minutes to GDS, and the unit's sign-off without DRC 11 minutes. The unit's
+DRC took 4 h 35 min on Run 21's unit GDS, nearly all of it in the extra
+rules' latch-up part (LU.c and LU.c1), which runs flat on one thread; in
+Run 21a it took 3 h 53 min.
 
 ## Layout of the repository
 
