@@ -202,12 +202,12 @@ Run 21a it took 3 h 53 min.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file: common wrappers, lane units, top units |
-| tb/ | testbench, SRAM model with fault injection, open bench items |
+| tb/ | testbench and SRAM model with fault injection |
 | model/ | Python reference model |
 | tests/ | case generator, model tests, generated cases |
 | constraints/ | SDC by level and mode (func, bist, shift) and the flow's SDC |
 | flow/ | Tcl flow library, per-level setup, floorplan and power grid, checks |
-| signoff/ | sign-off configurations, the specification's limits, open items |
+| signoff/ | sign-off configurations and the specification's limits |
 | handoff/ | the text views of the hand-off, generated, which sign-off compares with each rebuild; release 1.0's unit views in handoff/release_1.0 |
 | eco/ | ECO 1's patch of the RTL, model, testbench and cases, which make applies to a copy of the sources; the ECO's faults and make targets, which run at release 1.1's commit |
 | grade_130/ | the 130 MHz grade: its RTL, constraints and flow settings, which flow/sources.sh puts in place of their originals |
