@@ -140,6 +140,11 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 22     top    GDS, extracted      +0.391    0.00      +0.002    0         0      9,279,027   Run 22
 22     top    sign-off, no DRC    +0.349    0.00      +0.028    --        --     --          Run 22
 22     unit   flat timing         +0.510    0.00      +0.051    --        --     --          Run 22
+23     lane   GDS, extracted      +0.036    0.00      +0.053    0         0      1,189,190   Run 23
+23     lane   sign-off            +0.244    0.00      +0.058    --        0      --          Run 23
+23     top    GDS, extracted      +0.391    0.00      +0.002    0         0      9,279,027   Run 23
+23     top    sign-off            +0.349    0.00      +0.028    --        0      --          Run 23
+23     unit   flat timing         +0.510    0.00      +0.051    --        --     --          Run 23
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -168,7 +173,9 @@ and the unit on it. Run 22 is the rebuild from a clean clone with one
 kernel width setting and the BIST enable path timed. Its databases of both
 levels equal Run 21's from placement to the final database, so only its
 final rows are listed; its unit's DRC had not ended when the record was
-written, and the same DRC of Run 21's unit GDS, equal in geometry, passed. The lane's placed utilization was 52.9% in Run 02 and
+written, and the same DRC of Run 21's unit GDS, equal in geometry, passed.
+Run 23 is the same rebuild run to its end, whose netlists and DEF files
+equal Run 22's. The lane's placed utilization was 52.9% in Run 02 and
 53.1% with scan in Run 04. The DRC column counts the detailed router's
 markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
