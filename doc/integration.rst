@@ -166,7 +166,7 @@ joined file.
 --------------
 
 The unit's port budgets are counted from the mean clock arrival at its
-registers. The worst slack of each port group of Run 22 is listed below,
+registers. The worst slack of each port group of Run 23 is listed below,
 from ``make report-port-budgets``, which times each corner alone on
 sign-off's extraction. Setup is at the slow corner and
 hold at the fast one, and the bist mode gives the same figures as func.
@@ -191,10 +191,10 @@ for a path between its register and a lane port, and the lane has 40% between
 the port and its own register. The result outputs are loaded with 0.3 pF in
 every mode, the largest load of the result nets across the strip (0.27 to
 0.30 pF in Run 18), so the lane's own repair sizes their drivers (buf_4 and
-buf_8). The budgets and the lane's worst slack in Run 22 are listed below,
+buf_8). The budgets and the lane's worst slack in Run 23 are listed below,
 counted like the unit's from the lane's mean clock arrival. In the assembled
 unit the nets across the lane pins keep at least 0.200 pF of capacitance
-margin at the slow corner (flat timing, Run 22).
+margin at the slow corner (flat timing, Run 23).
 
 =================  ==================  ==================  ===========  ==========
 Ports              Outside the lane    Inside the lane     Setup (ns)   Hold (ns)
@@ -231,7 +231,7 @@ The Liberty carries this insertion. Its clk pin has a min_clock_tree_path of
 every arc from clk (res_valid, 2.31 ns at the smallest load) and every setup
 and hold check includes the arrival at its register. The unit's tree builder
 balances its registers against the clock tree path, and the flow reports
-the offset. In the assembled netlist of Run 22 at the slow corner the unit's
+the offset. In the assembled netlist of Run 23 at the slow corner the unit's
 registers arrive at a mean of 3.658 ns, the lanes' input registers at
 3.700 ns and their output registers at 3.445 ns (flat timing).
 
@@ -250,7 +250,7 @@ unit     308.0 mW  TopMetal2 strap  0.616% (7.39 mV)    0.579% (6.94 mV)
                    ends
 =======  ========  ===============  ==================  ==================
 
-In Run 22 the lane dropped 0.082% (VDD) and 0.078% (VSS) at 74.2 mW, and the
+In Run 23 the lane dropped 0.082% (VDD) and 0.078% (VSS) at 74.2 mW, and the
 unit 0.603% (VDD) and 0.565% (VSS) at 309.5 mW.
 
 9. The 130 MHz Grade

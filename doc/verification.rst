@@ -252,7 +252,7 @@ on each, the lane bench included at the lane's level. The draws of this
 revision, with the SRAM model's pin checks, the lane bench and the cases of
 section 2, give the results below. Without the lane bench, which does not
 count at a release, the lane's control draw catches 17 of 20. The figures
-below are from Run 22.
+below are from Run 23.
 
 =====  ==================  ==================  =========
 Level  Caught, all         Caught, control     Survivors

@@ -14,20 +14,15 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status: corrections to release 1.1, signed off but for the rebuild's unit DRC
+## Status: corrections to release 1.1, signed off
 
 Release 1.1 is the last release. The main branch holds release 1.1 with the
 corrections below. Both levels were laid out for them in Run 20
-(runs/20_corrections.rst) and rebuilt from clean clones in Run 21
-(runs/21_clean_rebuild.rst) and Run 22 (runs/22_signoff.rst). In Run 22,
-`make signoff` from a clean clone gave SIGNOFF PASS on the lane. The unit's
-sign-off passed every check that had ended when this revision was committed,
-all but the DRC, whose latch-up decks were still running after four hours,
-and `make unit-checks` passed on the rebuilt unit. Run 22's netlists and DEF
-files of both levels equal Run 21's byte for byte, and their GDS files equal
-Run 21's in geometry (strmcmp). The same DRC on Run 21's unit GDS passed in
-4 h 35 min. No single `make signoff` has yet given SIGNOFF PASS at both
-levels, and no release has been made from the corrections.
+(runs/20_corrections.rst) and rebuilt from clean clones in Runs 21 to 23.
+In Run 23 (runs/23_signoff.rst), `make signoff` from a clean clone gave
+SIGNOFF PASS at both levels, and the own checks and hand-off checks that it
+runs passed. Its netlists and DEF files equal those of Runs 21 and 22 byte
+for byte. No release has been made from the corrections.
 
 * The kernel width is one setting, dru_pkg::KERNEL_WIDTH, which the unit and
   its four lanes both read (specification, section 1). dru instantiates the
@@ -61,11 +56,11 @@ commit. Release 1.1's figures are in runs/18_release_1_1.rst.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and what Run 22 measured are listed below. Sign-off figures are
+The targets and what Run 23 measured are listed below. Sign-off figures are
 from `signoff run` on each level and flow figures from the flow's own
 reports.
 
-| Target | Limit | Measured, Run 22 |
+| Target | Limit | Measured, Run 23 |
 |---|---|---|
 | Throughput | at least 207.4 Mpixel/s | 227.8 Mpixel/s (bench, workload) |
 | Latency | at most 16 cycles | 14 cycles (bench, every run); 16 cycles at K = 7 (kernel_sim, workload_k7) |
@@ -83,7 +78,7 @@ reports.
 | Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.349 ns (slow), hold +0.221 ns (slow), +0.105 ns (typical), +0.028 ns (fast) |
 | Unit clock slew | 150 ps | 104.1 ps |
 | Unit static IR drop, fed at the strap ends | 1.5% | 0.603% (VDD), 0.565% (VSS) at 309.5 mW |
-| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC clean on Run 21's unit GDS, whose geometry Run 22's equals; Run 22's own DRC had not ended |
+| Unit DRC (main and extra rules) and LVS | clean | clean |
 | Flat timing, both levels, every mode | slack at least 0 | setup +0.510 ns (slow), hold +0.056 ns (slow), +0.051 ns (fast); BIST enable path (setup at slow, hold at fast): into the lanes' enable registers +4.285 / +0.410 ns, into the collars' pin registers +7.434 / +0.169 ns, into the memory clock gates' enables +5.218 / +0.905 ns; into the lanes +0.549 / +0.213 ns, out of the lanes +0.608 / +0.053 ns |
 | Lane utilization | 52% | 52.3% routed |
 | Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 |
@@ -96,9 +91,9 @@ reports.
 | Coverage, top | 90% lines and branches | 99.2% and 97.4% |
 
 The exit criteria of the requirements are listed below with the check that
-shows each, on the databases of Run 22.
+shows each, on the databases of Run 23.
 
-| Exit criterion | Shown by | Result, Run 22 |
+| Exit criterion | Shown by | Result, Run 23 |
 |---|---|---|
 | Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.510 ns, hold +0.051 ns, each hop of the BIST enable path included; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.200 pF) |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
@@ -106,13 +101,9 @@ shows each, on the databases of Run 22.
 | Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 4 x 196 |
 | Hand-off views built and checked | `make handoff`, `make handoff-check` | PASS: pin order of both levels, the lane LEF against the unit flow's abstract, LEF against netlist and GDS labels, Liberty per corner, each SDC read back |
 
-What stands open: the unit's DRC within Run 22's `make signoff` had not
-ended when this revision was committed, so the clean rebuild has not yet
-given SIGNOFF PASS at the unit as one run. A whole `make signoff` takes
-about six hours, of which the unit's DRC takes four and a half.
-`signoff run --release` has been run on Run 22's lane (SIGNOFF PASS) and not
-on its unit, and no release has been made from the corrections. The 130 MHz
-grade waits for them (below).
+What stands open: `signoff run --release` has been run on the lane (Run 22,
+SIGNOFF PASS) and not on the unit, and no release has been made from the
+corrections. The 130 MHz grade is not signed off (below).
 
 Known weaknesses, none of which a check fails: synthesis merges the BIST
 collars' pin registers into one set per lane, which the specification's text
@@ -132,8 +123,8 @@ with the files under grade_130/ in place of their originals, by
 signoff/dru_lane_130.toml and signoff/dru_130.toml with the specification's
 limits at 7.692 ns, and its bench is release 1.1's, every run with
 +period_ns=7.692. `make signoff-130` builds and signs off the grade as
-`make signoff` does the 118 MHz unit. Work on the grade waits until the
-corrections above are signed off. Its copies of the constraints carry the
+`make signoff` does the 118 MHz unit. Work on the grade was held while the
+corrections above were made and signed off. Its copies of the constraints carry the
 same BIST enable and result load changes.
 
 The grade is not signed off, and release 2.0 has not been made. Run 19
@@ -190,12 +181,12 @@ hand-off views of the unit and the lane into build/handoff and
 views: the lane first, whose sign-off then runs beside the unit's stages,
 then the unit's sign-off (signoff/dru.toml) and `make unit-checks`, which runs
 the floorplan, IR feed point, netlist, hand-off and flat timing checks. In
-Run 22, on 8 threads and with a unit DRC and make ci beside it, the lane
-took 38 minutes to GDS and its views, its sign-off 11 minutes, the unit 14
-minutes to GDS, and the unit's sign-off without DRC 11 minutes. The unit's
-DRC took 4 h 35 min on Run 21's unit GDS, nearly all of it in the extra
-rules' latch-up part (LU.c and LU.c1), which runs flat on one thread; in
-Run 21a it took 3 h 53 min.
+Run 23, on 8 threads, the lane took 32 minutes to GDS and its views, its
+sign-off 9 minutes, the unit 12 minutes to GDS and its hand-off views, and
+the unit's sign-off 3 h 48 min and the own checks after it 4 minutes,
+4 h 36 min in all. The unit's DRC took 3 h 47 min of its sign-off, nearly
+all of it in the extra rules' latch-up part (LU.c and LU.c1), which runs
+flat on one thread.
 
 ## Layout of the repository
 
