@@ -299,3 +299,29 @@ report-port-budgets:
 	test $$(grep -c "" $(BUDGET_OUT)) -gt 1
 	! grep -q "unconstrained\|none" $(BUDGET_OUT)
 	column -t $(BUDGET_OUT)
+
+# ----------------------------------------------------------------------------
+# Antenna ratios of the GDS, with the metal and gates inside the macros
+# ----------------------------------------------------------------------------
+
+# signoff's antenna check sees of a macro only what its LEF states, and the
+# kit's deck counts a driver that only a higher metal joins, so each level's
+# GDS is checked again by a strict copy of the kit's deck (antenna_gds.py).
+# The lane's run takes about half an hour; the two can run side by side.
+ANTENNA_GDS_THREADS ?= 4
+ANTENNA_GDS_LANE    ?= $(LANE_RESULTS)/6_final.gds
+ANTENNA_GDS_UNIT    ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_GDS_OUT     ?= $(CHECK_OUT)/antenna_gds
+
+.PHONY: check-antenna-gds check-antenna-gds-lane check-antenna-gds-unit
+check-antenna-gds: check-antenna-gds-lane check-antenna-gds-unit
+
+check-antenna-gds-lane:
+	mkdir -p $(ANTENNA_GDS_OUT)
+	$(CHECK_PY)/antenna_gds.py --gds $(ANTENNA_GDS_LANE) --top dru_lane \
+	  --threads $(ANTENNA_GDS_THREADS) --out $(ANTENNA_GDS_OUT)/dru_lane | tee $(ANTENNA_GDS_OUT)/dru_lane.log
+
+check-antenna-gds-unit:
+	mkdir -p $(ANTENNA_GDS_OUT)
+	$(CHECK_PY)/antenna_gds.py --gds $(ANTENNA_GDS_UNIT) --top dru \
+	  --threads $(ANTENNA_GDS_THREADS) --out $(ANTENNA_GDS_OUT)/dru | tee $(ANTENNA_GDS_OUT)/dru.log

@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN      = 0.08
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/lib/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/dru_lane/global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
 
