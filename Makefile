@@ -397,8 +397,9 @@ check-power-sources:
 # Each stage is its own make call, because ORFS must not run stages side by
 # side. The lane is built first, and its sign-off then runs beside the
 # unit's stages. The unit is signed off once the lane's run is done, since
-# its check levels reads the lane's report. Every check runs even after
-# another has failed, and the target fails if any did.
+# its check levels reads the lane's report. The strict antenna check of
+# each level's GDS (check-antenna-gds) runs beside the sign-off runs. Every
+# check runs even after another has failed, and the target fails if any did.
 LEVEL_STAGES = place cts grt route finish
 
 # Flat timing and the hand-off read the extraction of each level's own
@@ -426,15 +427,21 @@ signoff:
 	$(MAKE) --no-print-directory lef-lane-antenna
 	rm -rf $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-views-lane
-	mkdir -p build/signoff
+	mkdir -p build/signoff $(ANTENNA_GDS_OUT)
 	status=0; \
 	signoff run -j $(SIGNOFF_LANE_CORES) signoff/dru_lane$(GRADE_SUFFIX).toml > $(SIGNOFF_LANE).log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory check-antenna-gds-lane > $(ANTENNA_GDS_OUT)/make_lane.log 2>&1 & lane_antenna=$$!; \
 	{ $(foreach stage,$(LEVEL_STAGES),$(MAKE) --no-print-directory $(stage)-top &&) \
-	  $(MAKE) --no-print-directory handoff-views-unit; } || { wait $$lane; exit 1; }; \
+	  $(MAKE) --no-print-directory handoff-views-unit; } || { wait $$lane $$lane_antenna; exit 1; }; \
+	$(MAKE) --no-print-directory check-antenna-gds-unit > $(ANTENNA_GDS_OUT)/make_unit.log 2>&1 & unit_antenna=$$!; \
 	wait $$lane || status=1; \
 	cat $(SIGNOFF_LANE).log; \
 	signoff run $(SHIP_TOML) || status=1; \
 	$(MAKE) --no-print-directory unit-checks || status=1; \
+	wait $$lane_antenna || status=1; \
+	cat $(ANTENNA_GDS_OUT)/make_lane.log; \
+	wait $$unit_antenna || status=1; \
+	cat $(ANTENNA_GDS_OUT)/make_unit.log; \
 	exit $$status
 
 # Own checks and hand-off of the unit that ships, after its sign-off
