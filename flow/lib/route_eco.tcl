@@ -182,33 +182,42 @@ puts "Input hold: $delayed delay cells"
 
 # The SRAM's inputs allow 0.595 ns at the slow corner, and every wire is
 # routed again after this stage, so a pin's slew moves by a few percent. The
-# driver of each SRAM input above 85% of its limit is sized up a step (Run 15:
-# A_DIN[62] at 0.615 ns behind a buf_2).
-set sram_limit 0.5952
-set sized      0
-set srams      [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
-set sram_pins  [expr {[llength $srams] ? [get_pins -of_objects $srams -filter "direction == input"] : {}}]
-foreach pin $sram_pins {
-  for {set step 0} {$step < 2} {incr step} {
-    if {[get_property $pin slew_max] < 0.85 * $sram_limit} break
-    set driver ""
-    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-      if {[get_property $other direction] eq "output"} {
-        set driver $other
+# driver of each SRAM input above a share of its limit is sized up a step, at
+# most twice: above 85% on the extraction here (Run 15: A_DIN[62] at
+# 0.615 ns behind a buf_2), and below, on a net that the repairs created,
+# above 55% on its global route, which leaves out coupling as the flow's 45%
+# slew margin allows for.
+set ::sram_limit 0.5952
+proc ::eco_size_sram_drivers {share new_only} {
+  set sized 0
+  set srams [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+  set pins  [expr {[llength $srams] ? [get_pins -of_objects $srams -filter "direction == input"] : {}}]
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {$new_only && [dict exists $::eco_before [get_full_name $net]]} continue
+    for {set step 0} {$step < 2} {incr step} {
+      if {[get_property $pin slew_max] < $share * $::sram_limit} break
+      set driver ""
+      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+          set driver $other
+        }
       }
+      if {$driver eq ""} break
+      set inst   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master -> family drive]} break
+      set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $drive}]]
+      if {$stronger eq "NULL"} break
+      $inst swapMaster $stronger
+      incr sized
+      puts "SRAM input [get_full_name $pin]: [$inst getName] $master sized to [$stronger getName]"
     }
-    if {$driver eq ""} break
-    set inst   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} break
-    set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $drive}]]
-    if {$stronger eq "NULL"} break
-    $inst swapMaster $stronger
-    incr sized
-    puts "SRAM input [get_full_name $pin]: [$inst getName] $master sized to [$stronger getName]"
   }
+  return $sized
 }
-puts "SRAM input slew: $sized drivers sized up"
+puts "SRAM input slew: [::eco_size_sram_drivers 0.85 0] drivers sized up"
 
 # ----------------------------------------------------------------------------
 # Signal drivers with little slew margin
@@ -269,10 +278,14 @@ global_route -end_incremental
 # chosen and judged without wire (EST-0027). Once it is routed globally, its
 # driver is judged again on that route (Run 21: repair_design put a fan-out
 # buf_1 of window_mask on a 600 um net, which reached 1.56 ns and left a
-# kernel-sum endpoint at -0.019 ns).
+# kernel-sum endpoint at -0.019 ns). So is the driver of each SRAM input on
+# such a net, against the pin's own limit (Run 24: a buf_2 from
+# repair_design drove hist0's and hist1's A_BIST_MEN over 900 um of wire
+# and reached 0.635 ns at sign-off, against 0.595 ns).
 estimate_parasitics -global_routing
 global_route -start_incremental
 puts "Drivers of new nets over the slew margin: [::eco_size_drivers 1] sized up"
+puts "SRAM inputs on new nets: [::eco_size_sram_drivers 0.55 1] drivers sized up"
 detailed_placement
 check_placement
 global_connect
