@@ -1212,7 +1212,7 @@ MACRO dru_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-      ANTENNAGATEAREA 0.7254 ;
+      ANTENNAGATEAREA 1.4508 ;
     PORT
       LAYER Metal2 ;
         RECT  815.9 0 816.1 0.8 ;
@@ -1503,17 +1503,17 @@ MACRO dru_lane
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  1.295 0 1225.44 1867.32 ;
+     RECT  0.335 0 1225.44 1867.32 ;
     LAYER Metal2 ;
-     RECT  1.295 0 1225.44 1867.32 ;
+     RECT  0.335 0 1225.44 1867.32 ;
     LAYER Metal3 ;
-     RECT  1.295 0 1225.44 1867.32 ;
+     RECT  0.335 0 1225.44 1867.32 ;
     LAYER Metal4 ;
-     RECT  1.295 0 1225.44 1867.32 ;
+     RECT  0.335 0 1225.44 1867.32 ;
     LAYER Metal5 ;
-     RECT  1.295 0 1225.44 1867.32 ;
+     RECT  0.335 0 1225.44 1867.32 ;
     LAYER TopMetal1 ;
-     RECT  1.295 0 1225.44 1867.32 ;
+     RECT  0.335 0 1225.44 1867.32 ;
   END
 END dru_lane
 END LIBRARY
