@@ -34,15 +34,15 @@ dru_eco,wire_length_um,940762
 dru_lane,bench_bist_cycles,5170
 dru_lane,bench_latency_cycles,14
 dru_lane,bench_mpixels_per_s,227.8
-dru_lane,cell_area_um2,438678
+dru_lane,cell_area_um2,450178
 dru_lane,core_area_um2,2.27367e+06
 dru_lane,die_area_um2,2.29367e+06
 dru_lane,excepted_endpoints,0
 dru_lane,exceptions,6
-dru_lane,hold_slack_ns,0.057719
+dru_lane,hold_slack_ns,0.041356
 dru_lane,period_ns,8.474
-dru_lane,power_mw,74.1991
-dru_lane,setup_slack_ns,0.244368
+dru_lane,power_mw,74.2139
+dru_lane,setup_slack_ns,0.187715
 dru_lane,synth_cells,21316
 dru_lane,timed_endpoints,29342
-dru_lane,wire_length_um,1.52354e+06
+dru_lane,wire_length_um,1.52699e+06
