@@ -114,8 +114,15 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/dru/global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
 
-# Last repair on the routed unit's own extraction
+# Last repair on the routed unit's own extraction. Its hold repair reads
+# the lanes by their timing views, which put a lane output's data at the
+# lane pin up to 0.078 ns later at the fast corner than the lane's netlist
+# with its sign-off extraction does, and its own extraction reads hold about
+# 0.04 ns above sign-off's. So it repairs hold to 0.2 ns, not the lane's
+# 0.05 (Run 25: the stripe output registers behind lanes 2 and 3 at
+# +0.011 ns in the unit's sign-off and -0.060 ns in flat timing).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/route_eco.tcl
+export ECO_HOLD_MARGIN       = 0.2
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -89,6 +89,10 @@ foreach net [::eco_signal_nets] {
 # Repair on the extraction
 # ----------------------------------------------------------------------------
 
+# The hold margin of the repair below is 0.05 ns, or ECO_HOLD_MARGIN where
+# the level's settings give one (the unit's, config.mk)
+set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+
 global_route -start_incremental
 
 # Limits with a small margin for the corners' spread, then setup at the slow
@@ -98,7 +102,7 @@ global_route -start_incremental
 # hold, took 12 configuration snapshot endpoints to -0.231 ns at sign-off.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -verbose
+repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.3 -verbose
 
 # ----------------------------------------------------------------------------
 # Input hold against the fast corner's own reference
