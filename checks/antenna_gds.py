@@ -36,6 +36,13 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 VIAS   = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 
 
+# The deck's property that each cumulative rule judges
+RATIO = {"Ant.b_Metal1": "m1_ratio"}
+RATIO.update({f"Ant.b_{layer}": f"sum_m1_{short}" for layer, short in
+              [("Metal2", "m2"), ("Metal3", "m3"), ("Metal4", "m4"), ("Metal5", "m5"),
+               ("TopMetal1", "tm1"), ("TopMetal2", "tm2")]})
+
+
 def fail(message):
     print(f"ERROR: {message}")
     print("FAIL antenna_gds")
@@ -119,12 +126,14 @@ def main():
     for category in sorted(counts):
         print(f"  {category}: {counts[category]}")
     for category, boxes, values in items:
-        others = [v for v in values if v and not re.search(r"\d[^;]*;", v)]
         where = ""
         if boxes:
             x1, y1, x2, y2 = boxes[0]
             where = f" at ({(x1 + x2) / 2:.2f}, {(y1 + y2) / 2:.2f}) um"
-        print(f"VIOLATION {category}{where} {' '.join(others)}".rstrip())
+        ratios = dict(re.findall(r"\[#(\w+)\] float: ([-0-9.eE+]+)", " ".join(v or "" for v in values)))
+        ratio = ratios.get(RATIO.get(category, ""))
+        figure = f", ratio {float(ratio):.1f}" if ratio is not None else ""
+        print(f"VIOLATION {category}{where}{figure}")
     if items:
         print(f"{len(items)} antenna violations")
         print("FAIL antenna_gds")
