@@ -2,19 +2,19 @@ name,figure,value
 dru,bench_bist_cycles,5170
 dru,bench_latency_cycles,14
 dru,bench_mpixels_per_s,227.8
-dru,cell_area_um2,104361
+dru,cell_area_um2,111415
 dru,core_area_um2,1.01198e+07
 dru,die_area_um2,1.03766e+07
 dru,excepted_endpoints,906
 dru,exceptions,12
-dru,hold_slack_ns,0.02765
+dru,hold_slack_ns,0.161633
 dru,max_delays_ns,48.474
 dru,period_ns,8.474
-dru,power_mw,309.484
-dru,setup_slack_ns,0.349005
+dru,power_mw,309.474
+dru,setup_slack_ns,0.195375
 dru,synth_cells,3440
 dru,timed_endpoints,7359
-dru,wire_length_um,873619
+dru,wire_length_um,877149
 dru_eco,bench_bist_cycles,5170
 dru_eco,bench_latency_cycles,14
 dru_eco,bench_mpixels_per_s,227.8
