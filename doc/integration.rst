@@ -166,7 +166,7 @@ joined file.
 --------------
 
 The unit's port budgets are counted from the mean clock arrival at its
-registers. The worst slack of each port group of Run 23 is listed below,
+registers. The worst slack of each port group of Run 27 is listed below,
 from ``make report-port-budgets``, which times each corner alone on
 sign-off's extraction. Setup is at the slow corner and
 hold at the fast one, and the bist mode gives the same figures as func.
@@ -175,8 +175,8 @@ hold at the fast one, and the bist mode gives the same figures as func.
 Ports       Budget, func   Budget, shift   Setup (ns)      Hold (ns)
             and bist
 ==========  =============  ==============  ==============  ===============
-in0 to in3  3.8 ns input   10 ns input     +0.364 (in3)    +0.024 (in3)
-out0 to     3.4 ns output  10 ns output    +3.033 (out3)   +0.137 (out2)
+in0 to in3  3.8 ns input   10 ns input     +0.390 (in2)    +0.208 (in0)
+out0 to     3.4 ns output  10 ns output    +2.955 (out3)   +0.183 (out1)
 out3
 ==========  =============  ==============  ==============  ===============
 
@@ -191,21 +191,21 @@ for a path between its register and a lane port, and the lane has 40% between
 the port and its own register. The result outputs are loaded with 0.3 pF in
 every mode, the largest load of the result nets across the strip (0.27 to
 0.30 pF in Run 18), so the lane's own repair sizes their drivers (buf_4 and
-buf_8). The budgets and the lane's worst slack in Run 23 are listed below,
+buf_8). The budgets and the lane's worst slack in Run 25 are listed below,
 counted like the unit's from the lane's mean clock arrival. In the assembled
-unit the nets across the lane pins keep at least 0.200 pF of capacitance
-margin at the slow corner (flat timing, Run 23).
+unit the nets across the lane pins keep at least 0.190 pF of capacitance
+margin at the slow corner (flat timing, Run 27).
 
 =================  ==================  ==================  ===========  ==========
 Ports              Outside the lane    Inside the lane     Setup (ns)   Hold (ns)
 =================  ==================  ==================  ===========  ==========
-pix\_              5.08 ns (func,      3.39 ns (func,      +0.262       +0.113
+pix\_              5.08 ns (func,      3.39 ns (func,      +0.187       +0.105
                    bist), 24 ns        bist), 16 ns
                    (shift)             (shift)
-cfg\_              as pix\_             as pix\_             +0.244       +0.110
-bist\_ inputs      as pix\_             as pix\_             +1.229       +0.109
-bist_fail          as pix\_             as pix\_             +2.626       +0.088
-res\_              as pix\_, 0.3 pF     as pix\_             +2.132       +0.195
+cfg\_              as pix\_             as pix\_             +0.290       +0.117
+bist\_ inputs      as pix\_             as pix\_             +1.272       +0.106
+bist_fail          as pix\_             as pix\_             +2.635       +0.086
+res\_              as pix\_, 0.3 pF     as pix\_             +2.141       +0.193
 =================  ==================  ==================  ===========  ==========
 
 8.3 Lane clock insertion
@@ -231,9 +231,12 @@ The Liberty carries this insertion. Its clk pin has a min_clock_tree_path of
 every arc from clk (res_valid, 2.31 ns at the smallest load) and every setup
 and hold check includes the arrival at its register. The unit's tree builder
 balances its registers against the clock tree path, and the flow reports
-the offset. In the assembled netlist of Run 23 at the slow corner the unit's
-registers arrive at a mean of 3.658 ns, the lanes' input registers at
-3.700 ns and their output registers at 3.445 ns (flat timing).
+the offset. In the assembled netlist of Run 27 at the slow corner the unit's
+registers arrive at a mean of 3.729 ns, the lanes' input registers at
+3.692 ns and their output registers at 3.417 ns (flat timing). The lanes'
+views put a lane output's data at the lane pin up to 0.078 ns later at the
+fast corner than the lane's netlist with its sign-off extraction (Run 25),
+so the unit's repair stage repairs hold to 0.2 ns.
 
 8.4 Static IR drop
 ------------------
@@ -250,8 +253,8 @@ unit     308.0 mW  TopMetal2 strap  0.616% (7.39 mV)    0.579% (6.94 mV)
                    ends
 =======  ========  ===============  ==================  ==================
 
-In Run 23 the lane dropped 0.082% (VDD) and 0.078% (VSS) at 74.2 mW, and the
-unit 0.603% (VDD) and 0.565% (VSS) at 309.5 mW.
+In Run 25 the lane dropped 0.081% (VDD) and 0.076% (VSS) at 74.2 mW, and in
+Run 27 the unit 0.610% (VDD) and 0.571% (VSS) at 309.5 mW.
 
 9. The 130 MHz Grade
 ====================

@@ -145,6 +145,17 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 23     top    GDS, extracted      +0.391    0.00      +0.002    0         0      9,279,027   Run 23
 23     top    sign-off            +0.349    0.00      +0.028    --        0      --          Run 23
 23     unit   flat timing         +0.510    0.00      +0.051    --        --     --          Run 23
+24     lane   GDS, extracted      +0.153    0.00      +0.041    0         0      1,200,645   Run 24
+24     lane   sign-off, failed    +0.190    0.00      +0.041    --        0      --          Run 24
+24     top    GDS, extracted      +0.503    0.00      +0.053    0         0      9,279,324   Run 24
+25     lane   GDS, extracted      +0.157    0.00      +0.041    0         0      1,200,690   Run 24
+25     lane   sign-off            +0.188    0.00      +0.041    --        0      --          Run 24
+25     top    GDS, extracted      +0.475    0.00      +0.011    0         0      9,278,776   Run 24
+25     unit   flat timing         +0.353    0.00      -0.068    --        --     --          Run 24
+26     lane   GDS, extracted      +0.036    0.00      +0.053    0         0      1,189,190   Run 24
+27     top    GDS, extracted      +0.218    0.00      +0.162    0         0      9,286,081   Run 24
+27     top    sign-off, no DRC    +0.195    0.00      +0.162    --        0      --          Run 24
+27     unit   flat timing         +0.218    0.00      +0.045    --        --     --          Run 24
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -175,7 +186,15 @@ levels equal Run 21's from placement to the final database, so only its
 final rows are listed; its unit's DRC had not ended when the record was
 written, and the same DRC of Run 21's unit GDS, equal in geometry, passed.
 Run 23 is the same rebuild run to its end, whose netlists and DEF files
-equal Run 22's. The lane's placed utilization was 52.9% in Run 02 and
+equal Run 22's. Run 24 is the lane with antenna diodes at its SRAMs and the
+unit on it, from a clean clone; its lane's sign-off missed the SRAM pin slew
+on two pins, and the run was stopped before the unit's sign-off. Run 25 is its lane routed
+again with the repair stage's fix, and the unit on it. Run 26 is Run 23's
+lane rebuilt from its commit, on which the strict antenna check of the GDS
+was shown to fail. Run 27 is the unit built again on Run 25's lane with a
+hold margin of 0.2 ns in its repair stage, signed off but for the DRC, which
+was not run. Run 25's unit row is its flow's; the sign-off of that unit is
+given in the record. All four are recorded in runs/24_antenna_diodes.rst. The lane's placed utilization was 52.9% in Run 02 and
 53.1% with scan in Run 04. The DRC column counts the detailed router's
 markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
