@@ -279,6 +279,9 @@ takes it from 91 to 236. Metal2, the layer of the SRAM's pins and of its
 own wire behind them, gives 75 and 89 of these ratios. The lanes with
 diodes (Runs 24 and 25) have no violation.
 
+``make pictures-final`` redrew runs/img/dru_lane_final.png from Run 25's
+lane and runs/img/dru_final.png from Run 27's unit.
+
 6. Not Run
 ==========
 
