@@ -8,8 +8,8 @@
 # takes up to 41% of the limit, more than repair_antennas leaves as margin.
 # So, before global routing, an sg13g2_antennanp is placed beside each input
 # of a block, and beside each gate that an output of the block drives. The
-# router then joins each diode to the net on the lowest layers, where it
-# protects the gate from the first metal on.
+# router joins each diode to its net close to the pin, on low layers, so
+# that the diode protects the gate from the pin's layer up.
 #
 # ::add_block_diodes masters prefix box
 #   masters  the block masters whose instances get diodes
