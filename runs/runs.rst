@@ -156,6 +156,11 @@ E2     unit   flat timing         +0.078    0.00      +0.053    --        --    
 27     top    GDS, extracted      +0.218    0.00      +0.162    0         0      9,286,081   Run 24
 27     top    sign-off, no DRC    +0.195    0.00      +0.162    --        0      --          Run 24
 27     unit   flat timing         +0.218    0.00      +0.045    --        --     --          Run 24
+28     lane   GDS, extracted      +0.157    0.00      +0.041    0         0      1,200,690   Run 28
+28     lane   sign-off            +0.188    0.00      +0.041    --        0      --          Run 28
+28     top    GDS, extracted      +0.218    0.00      +0.162    0         0      9,286,081   Run 28
+28     top    sign-off            +0.195    0.00      +0.162    --        0      --          Run 28
+28     unit   flat timing         +0.218    0.00      +0.045    --        --     --          Run 28
 =====  =====  ==================  ========  ========  ========  ========  =====  ==========  ==========
 
 From Run 13 on both levels stand at the outline at RTL freeze, and the
@@ -194,7 +199,9 @@ lane rebuilt from its commit, on which the strict antenna check of the GDS
 was shown to fail. Run 27 is the unit built again on Run 25's lane with a
 hold margin of 0.2 ns in its repair stage, signed off but for the DRC, which
 was not run. Run 25's unit row is its flow's; the sign-off of that unit is
-given in the record. All four are recorded in runs/24_antenna_diodes.rst. The lane's placed utilization was 52.9% in Run 02 and
+given in the record. All four are recorded in runs/24_antenna_diodes.rst. Run 28 is one
+``make signoff`` from a clean clone after Run 27, whose figures equal those
+of Run 25's lane and Run 27's unit. The lane's placed utilization was 52.9% in Run 02 and
 53.1% with scan in Run 04. The DRC column counts the detailed router's
 markers. The area is the
 flow's design area of the standard cells and macros, the lanes included at
