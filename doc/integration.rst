@@ -166,7 +166,7 @@ joined file.
 --------------
 
 The unit's port budgets are counted from the mean clock arrival at its
-registers. The worst slack of each port group of Run 27 is listed below,
+registers. The worst slack of each port group of Run 28 is listed below,
 from ``make report-port-budgets``, which times each corner alone on
 sign-off's extraction. Setup is at the slow corner and
 hold at the fast one, and the bist mode gives the same figures as func.
@@ -191,10 +191,10 @@ for a path between its register and a lane port, and the lane has 40% between
 the port and its own register. The result outputs are loaded with 0.3 pF in
 every mode, the largest load of the result nets across the strip (0.27 to
 0.30 pF in Run 18), so the lane's own repair sizes their drivers (buf_4 and
-buf_8). The budgets and the lane's worst slack in Run 25 are listed below,
+buf_8). The budgets and the lane's worst slack in Run 28 are listed below,
 counted like the unit's from the lane's mean clock arrival. In the assembled
 unit the nets across the lane pins keep at least 0.190 pF of capacitance
-margin at the slow corner (flat timing, Run 27).
+margin at the slow corner (flat timing, Run 28).
 
 =================  ==================  ==================  ===========  ==========
 Ports              Outside the lane    Inside the lane     Setup (ns)   Hold (ns)
@@ -231,7 +231,7 @@ The Liberty carries this insertion. Its clk pin has a min_clock_tree_path of
 every arc from clk (res_valid, 2.31 ns at the smallest load) and every setup
 and hold check includes the arrival at its register. The unit's tree builder
 balances its registers against the clock tree path, and the flow reports
-the offset. In the assembled netlist of Run 27 at the slow corner the unit's
+the offset. In the assembled netlist of Run 28 at the slow corner the unit's
 registers arrive at a mean of 3.729 ns, the lanes' input registers at
 3.692 ns and their output registers at 3.417 ns (flat timing). The lanes'
 views put a lane output's data at the lane pin up to 0.078 ns later at the
@@ -253,8 +253,8 @@ unit     308.0 mW  TopMetal2 strap  0.616% (7.39 mV)    0.579% (6.94 mV)
                    ends
 =======  ========  ===============  ==================  ==================
 
-In Run 25 the lane dropped 0.081% (VDD) and 0.076% (VSS) at 74.2 mW, and in
-Run 27 the unit 0.610% (VDD) and 0.571% (VSS) at 309.5 mW.
+In Run 28 the lane dropped 0.081% (VDD) and 0.076% (VSS) at 74.2 mW, and
+the unit 0.610% (VDD) and 0.571% (VSS) at 309.5 mW.
 
 9. The 130 MHz Grade
 ====================

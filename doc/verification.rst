@@ -252,20 +252,19 @@ on each, the lane bench included at the lane's level. The draws of this
 revision, with the SRAM model's pin checks, the lane bench and the cases of
 section 2, give the results below. Without the lane bench, which does not
 count at a release, the lane's control draw catches 17 of 20. The figures
-below are from Run 25 (lane) and Run 27 (unit).
+below are from Run 28.
 
 =====  ==================  ==================  =========
 Level  Caught, all         Caught, control     Survivors
 =====  ==================  ==================  =========
 lane   30 of 30 (100%)     19 of 20 (95%)      1
-unit   29 of 30 (96.7%)    20 of 20 (100%)     1
+unit   30 of 30 (100%)     20 of 20 (100%)     0
 =====  ==================  ==================  =========
 
-The unit's survivor in Run 27 is mutant 20 of its draw, hist_slice.sv:209,
-u_lane2.u_slice0's prefix_sum never reset. In the same run the same
-mutation in u_lane1.u_slice2 (mutant 26) was proved equivalent, and in
-Run 25's run of the same draw mutant 20 was set aside by rule and redrawn;
-in Run 23 the unit caught 30 of 30. It has not been traced further.
+Mutant 20 of the unit's draw, hist_slice.sv:209 (u_lane2.u_slice0's
+prefix_sum never reset), was proved equivalent in Run 28 and redrawn, as was
+the same mutation in u_lane1.u_slice2 (mutant 26). In Run 27's run of the
+same draw mutant 20 survived. Why the verdict differs has not been traced.
 
 Four survivors of the earlier draws are now caught, by the checks listed
 below.

@@ -14,23 +14,18 @@ registers in doc/interface.rst, the review record in doc/design_review.rst,
 the integration notes in doc/integration.rst, the BIST and scan note in
 doc/bist_scan.rst and the test plan in doc/verification.rst.
 
-## Status: corrections to release 1.1, not signed off
+## Status: corrections to release 1.1, signed off
 
 Release 1.1 is the last release. The main branch holds release 1.1 with the
 corrections below. Both levels were laid out for the first three in Run 20
 (runs/20_corrections.rst) and rebuilt from clean clones in Runs 21 to 23
-(runs/23_signoff.rst), whose `make signoff` gave SIGNOFF PASS at both
-levels. For the fourth, the antenna diodes at the lane's SRAMs, the lane was
-laid out again in Runs 24 and 25 and the unit in Runs 25 and 27
-(runs/24_antenna_diodes.rst). The lane of Run 25 gives SIGNOFF PASS, and its
-GDS passes the strict antenna check. The unit of Run 27, which the flow now
-builds, passes flat timing, the strict antenna check of its GDS, the own
-checks of `make unit-checks` and every sign-off check but the DRC, which has
-not been run on it. The unit of Run 25, on the same lane with the repair
-stage's old hold margin, missed flat timing hold by 0.068 ns; its sign-off,
-with the DRC, had passed every check but the DRC when this was written, and
-the DRC had not ended. So the unit is not signed off. No release has been
-made from the corrections.
+(runs/23_signoff.rst). For the fourth, the antenna diodes at the lane's
+SRAMs, the lane was laid out again in Runs 24 and 25 and the unit in Runs 25
+and 27 (runs/24_antenna_diodes.rst). Run 28 (runs/28_signoff.rst) rebuilt
+both levels with `make signoff` from a clean clone. It gave SIGNOFF PASS at
+both levels, and the strict antenna checks of both GDS files and the own
+checks of `make unit-checks` passed. No release has been made from the
+corrections.
 
 * The kernel width is one setting, dru_pkg::KERNEL_WIDTH, which the unit and
   its four lanes both read (specification, section 1). dru instantiates the
@@ -73,11 +68,11 @@ commit. Release 1.1's figures are in runs/18_release_1_1.rst.
 
 ![The unit routed with its four lanes](runs/img/dru_final.png)
 
-The targets and what Run 23 measured are listed below. Sign-off figures are
+The targets and what Run 28 measured are listed below. Sign-off figures are
 from `signoff run` on each level and flow figures from the flow's own
 reports.
 
-| Target | Limit | Measured, Runs 25 (lane) and 27 (unit) |
+| Target | Limit | Measured, Run 28 |
 |---|---|---|
 | Throughput | at least 207.4 Mpixel/s | 227.8 Mpixel/s (bench, workload) |
 | Latency | at most 16 cycles | 14 cycles (bench, every run); 16 cycles at K = 7 (kernel_sim, workload_k7) |
@@ -95,25 +90,25 @@ reports.
 | Unit setup and hold, sign-off, lanes by their views | at least 0 | setup +0.195 ns (slow), hold +0.409 ns (slow), +0.301 ns (typical), +0.162 ns (fast) |
 | Unit clock slew | 150 ps | 114.1 ps |
 | Unit static IR drop, fed at the strap ends | 1.5% | 0.610% (VDD), 0.571% (VSS) at 309.5 mW |
-| Unit DRC (main and extra rules) and LVS | clean | LVS clean; DRC not run on Run 27's unit (Run 25's unit: not ended when this was written) |
+| Unit DRC (main and extra rules) and LVS | clean | clean |
 | Antenna ratios of the GDS, macros included (antenna_gds, strict copy of the kit's deck) | below 200 (metal), 20 (vias), no diode counted through a higher layer | lane 0 violations, unit 0 violations |
-| Flat timing, both levels, every mode | slack at least 0 | setup +0.218 ns (slow), hold +0.146 ns (slow), +0.045 ns (fast); BIST enable path (setup at slow, hold at fast): into the lanes' enable registers +3.999 / +0.419 ns, into the collars' pin registers +7.430 / +0.167 ns, into the memory clock gates' enables +4.953 / +0.909 ns; into the lanes +0.590 / +0.260 ns, out of the lanes +0.679 / +0.115 ns (Run 27) |
+| Flat timing, both levels, every mode | slack at least 0 | setup +0.218 ns (slow), hold +0.146 ns (slow), +0.045 ns (fast); BIST enable path (setup at slow, hold at fast): into the lanes' enable registers +3.999 / +0.419 ns, into the collars' pin registers +7.430 / +0.167 ns, into the memory clock gates' enables +4.953 / +0.909 ns; into the lanes +0.590 / +0.260 ns, out of the lanes +0.679 / +0.115 ns |
 | Lane utilization | 52% | 52.8% routed (floorplan check: 51% to 53%) |
 | Lane outline | aspect 1 to 1.6 | 1228.32 x 1867.32 um, 1.52 |
 | Unit outline | about 2.5:1 | 5093.28 x 2037.32 um, 2.50 |
 | Channels between lanes | at most 40 um | 40 um |
 | Scan chains | 4 per level within 10% | lane 4 x 779, top 4 x 196; all 20 shifted on the final netlists |
-| Mutants caught, top | 85% and 70% | 96.7% (29 of 30) and 100% |
+| Mutants caught, top | 85% and 70% | 100% (30 of 30) and 100% |
 | Mutants caught, lane | 85% and 70% | 100% and 95% (85% by the unit's bench alone) |
 | Coverage, lane | 90% lines and branches | 100% and 99.4% |
 | Coverage, top | 90% lines and branches | 99.2% and 97.4% |
 
 The exit criteria of the requirements are listed below with the check that
-shows each, on the databases of Run 25 (lane) and Run 27 (unit).
+shows each, on the databases of Run 28.
 
-| Exit criterion | Shown by | Result, Runs 25 and 27 |
+| Exit criterion | Shown by | Result, Run 28 |
 |---|---|---|
-| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS on Run 27's unit, setup +0.218 ns, hold +0.045 ns, each hop of the BIST enable path included; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.190 pF). Run 25's unit missed hold by 0.068 ns (slow) and 0.060 ns (fast) out of lanes 2 and 3 |
+| Flat timing with extracted parasitics closes in func, bist and shift, at slow and fast | `make check-flat-timing` on both levels' sign-off SPEFs | PASS, setup +0.218 ns, hold +0.045 ns, each hop of the BIST enable path included; no net across the lane pins breaks a slew, capacitance or fanout limit (worst capacitance margin 0.190 pF) |
 | The BIST run passes on the assembled netlist within 6,000 cycles and reports each of the 20 macros | `make check-bist-netlist` (a clean run and a planted fault) | PASS, 5,170 cycles in both runs; the planted-fault run ends with the expected fail bit |
 | No BIST logic on any functional SRAM path | `make check-bist-isolation` | PASS, every functional pin of the lane's 5 macros, so of all 20 |
 | Scan shift runs through all 20 chains, each within 10% of its level's mean | `make check-scan-shift`, floorplan check | PASS, 13,248 flops; 4 x 779 and 4 x 196 |
@@ -121,20 +116,6 @@ shows each, on the databases of Run 25 (lane) and Run 27 (unit).
 
 What stands open:
 
-* The sign-off DRC of Run 27's unit has not been run (3 h 47 min in
-  Run 23), so the unit is not signed off. Run 27's unit databases equal
-  Run 25's through the clock tree (the flow's checksums) and differ from
-  the global route on; its repair stage added 457 hold buffers in the
-  strip. The sign-off DRC of Run 25's unit had not ended when this was
-  written.
-* Runs 24 to 27 were not one `make signoff` from a clean clone.
-  `make signoff` from a clean clone of d9ae2d3 built both levels (Run 24);
-  the lane was then routed again in the same clone at 9d7c025 (Run 25), its
-  hand-off views and sign-off record were committed, and the unit was built
-  and its sign-off runs, strict antenna checks and `make unit-checks` were
-  run by hand on those databases. Run 27 built the unit again at 9f9f1d7 in
-  a copy of that clone. The unit's sign-off of Run 27 was run with
-  `--record` and without the DRC, so its record judged none of its figures.
 * `signoff run --release` has been run on the lane (Run 22, SIGNOFF PASS) and
   not on the unit, and no release has been made from the corrections. The
   130 MHz grade is not signed off (below).
@@ -148,11 +129,10 @@ the GDS files differ from build to build in their time stamps, so a
 rebuilt GDS is compared with a released one by strmcmp, not by its checksum;
 the lane's routed utilization, 52.8%, is 0.2% below the top of the floorplan
 check's band; the strict antenna check reports a violation by its rule,
-place and ratio, not by net; and in Run 27's unit sign-off one of the 30
-drawn mutants survived, mutant 20 (hist_slice.sv:209, u_lane2.u_slice0's
-prefix_sum never reset), where the same mutation in u_lane1.u_slice2 was
-proved equivalent in that run and Run 25's run set mutant 20 aside by rule.
-It has not been traced further, and the tests are locked.
+place and ratio, not by net; and sign-off's verdict on one of the unit's
+drawn mutants, mutant 20 (hist_slice.sv:209, u_lane2.u_slice0's prefix_sum
+never reset), differed between two runs of the same draw. It survived in
+Run 27 and was proved equivalent in Run 28. The cause has not been traced.
 
 ## The 130 MHz grade (release 2.0, in progress)
 
@@ -224,13 +204,13 @@ then the unit's sign-off (signoff/dru.toml) and `make unit-checks`, which runs
 the floorplan, IR feed point, netlist, hand-off and flat timing checks.
 Beside the lane's sign-off it runs `make check-antenna-gds-lane`, and beside
 the unit's `make check-antenna-gds-unit`, the strict antenna check of each
-level's GDS (12 and 18 minutes on 4 threads in Run 24). In
-Run 23, the last whole run of `make signoff`, on 8 threads, the lane took 32 minutes to GDS and its views, its
-sign-off 9 minutes, the unit 12 minutes to GDS and its hand-off views, and
-the unit's sign-off 3 h 48 min and the own checks after it 4 minutes,
-4 h 36 min in all. The unit's DRC took 3 h 47 min of its sign-off, nearly
-all of it in the extra rules' latch-up part (LU.c and LU.c1), which runs
-flat on one thread.
+level's GDS (7 and 13 minutes on 4 threads in Run 28). In
+Run 28, the last whole run of `make signoff`, on 8 threads, the lane took
+23 minutes to GDS and its views, its sign-off 7 minutes, the unit
+10 minutes to GDS and its hand-off views, and the unit's sign-off
+3 h 53 min and the own checks after it 4 minutes, 4 h 30 min in all. The unit's
+DRC took 3 h 47 min of its sign-off, nearly all of it in the extra rules'
+latch-up part (LU.c and LU.c1), which runs flat on one thread.
 
 ## Layout of the repository
 
